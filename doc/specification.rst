@@ -23,12 +23,12 @@ cycles of the core clock. It carries up to 32 clusters and 16 tracks.
 Clocks, resets and modes
 ------------------------
 
-=========  ==============  ===========================  ======================================
-Clock      Port            Period in ``func``           Logic
-=========  ==============  ===========================  ======================================
-Core       ``core_clk``    8.317 ns (120.237 MHz)       everything but the AHB slave and register bank
-Fabric     ``fabric_clk``  20 ns, asynchronous          AHB-Lite slave and register bank
-=========  ==============  ===========================  ======================================
+======  ==============  ======================  ==============================================
+Clock   Port            Period in ``func``      Logic
+======  ==============  ======================  ==============================================
+Core    ``core_clk``    8.317 ns (120.237 MHz)  everything but the AHB slave and register bank
+Fabric  ``fabric_clk``  20 ns, asynchronous     AHB-Lite slave and register bank
+======  ==============  ======================  ==============================================
 
 The core clock is three times the experiment clock. The two clocks have no
 phase relation, and every signal between them crosses through a two-stage
@@ -154,7 +154,7 @@ Charged veto
 ~~~~~~~~~~~~
 
 The clusters are read one a cycle in veto order. Each is compared in one pass
-against every loaded track of the frame. A track matches the cluster when
+against every loaded track of the frame. A track matches the cluster when::
 
     |x_c - x_t| <= W_x  and  |y_c - y_t| <= W_y  and  |t_c - t_t| <= W_t
 
@@ -190,25 +190,25 @@ of the energies, over the squared pion mass. For entries ``a`` and ``b``, with
 positions ``x``, ``y`` (signed, 11 bits) and energies ``E`` (unsigned, 14
 bits), each lane computes:
 
-=====  =====================================  ======  =========  =================
-Name   Definition                             Signed  Width      Range
-=====  =====================================  ======  =========  =================
-dx     x_a - x_b                              yes     12         -2047 to 2047
-dy     y_a - y_b                              yes     12         -2047 to 2047
-D      dx^2 + dy^2                            no      23         below 2^23
-P      E_a * E_b                              no      28         below 2^28
-Q      floor(D * P / 2^21)                    no      30         below 2^30
-Sx     E_a * x_a + E_b * x_b                  yes     26         magnitude below 2^25
-Sy     E_a * y_a + E_b * y_b                  yes     26         magnitude below 2^25
-S      floor(Sx^2 / 2^19) + floor(Sy^2 / 2^19) no     32         below 2^32
-T      floor(K_pt * Q / 2^16)                 no      34         below 2^34
-Z2     floor(Q * K_m / 2^16)                  no      30         below 2^30
-V      floor(sqrt(Z2))                        no      15         below 2^15
-=====  =====================================  ======  =========  =================
+====  =======================================  ======  =====  ====================
+Name  Definition                               Signed  Width  Range
+====  =======================================  ======  =====  ====================
+dx    x_a - x_b                                yes     12     -2047 to 2047
+dy    y_a - y_b                                yes     12     -2047 to 2047
+D     dx^2 + dy^2                              no      23     below 2^23
+P     E_a * E_b                                no      28     below 2^28
+Q     floor(D * P / 2^21)                      no      30     below 2^30
+Sx    E_a * x_a + E_b * x_b                    yes     26     magnitude below 2^25
+Sy    E_a * y_a + E_b * y_b                    yes     26     magnitude below 2^25
+S     floor(Sx^2 / 2^19) + floor(Sy^2 / 2^19)  no      32     below 2^32
+T     floor(K_pt * Q / 2^16)                   no      34     below 2^34
+Z2    floor(Q * K_m / 2^16)                    no      30     below 2^30
+V     floor(sqrt(Z2))                          no      15     below 2^15
+====  =======================================  ======  =====  ====================
 
 Every product is formed exactly and then truncated toward zero by the stated
 shift; all shifted quantities are non-negative, so truncation toward zero is
-the floor. The pair passes when
+the floor. The pair passes when::
 
     Q_min <= Q <= Q_max  and  S <= T
 
@@ -313,17 +313,17 @@ cycles for a full frame, so frames closing closer than that for long enough
 can exceed the 200 cycles. The 192-cycle frame period gives 72 cycles of slack
 for a stream that runs late.
 
-==================================================  ==================
-Step (one frame, block idle, worst veto order)       Cycles
-==================================================  ==================
-Last input word to frame closed in the ring          2
-Track file load (16 tracks from one arm)             18
-First neutral entry (16 matched clusters read first) 20
-120 pairs issued, one a cycle                        121
-Lane, pair issue to candidate write (at most 20)     16 planned
-Decision word at the port                            2
-Total (at most 200)                                  179
-==================================================  ==================
+====================================================  ==========
+Step (one frame, block idle, worst veto order)        Cycles
+====================================================  ==========
+Last input word to frame closed in the ring           2
+Track file load (16 tracks from one arm)              18
+First neutral entry (16 matched clusters read first)  20
+120 pairs issued, one a cycle                         121
+Lane, pair issue to candidate write (at most 20)      16 planned
+Decision word at the port                             2
+Total (at most 200)                                   179
+====================================================  ==========
 
 With full frames offered back to back, one lane evaluates 1000 pairs in every
 1000 cycles over whole frames after the first two.
@@ -331,28 +331,28 @@ With full frames offered back to back, one lane evaluates 1000 pairs in every
 Units
 -----
 
-==========================  ==========================================================
-Module                      Function
-==========================  ==========================================================
-``vertex_selector``         Top level
-``vs_front_end``            Ingest, frame control, track file, veto, neutral lists, pair generator
-``vs_cluster_ingest``       One cluster stream, its SRAM ring and skid buffer
-``vs_track_ingest``         The track stream and both arm SRAM rings
-``vs_frame_control``        Tag comparison, drops, time-out, frame start and configuration apply
-``vs_track_file``           The 16 tracks of the frame in flops
-``vs_veto``                 Cluster reads and the one-pass compare
-``vs_neutral_list``         The two neutral lists and their configuration copies
-``vs_pair_generator``       Pair order and issue
-``vs_solver_lane``          One solver lane
-``vs_candidate_queue``      Two banks, write buffers, read grant and output register
-``vs_decision``             Frame records and decision words
-``vs_counters``             Event counters and their snapshot handshake
-``vs_config_core``          Core side of the configuration transfer
-``vs_ahb_regs``             AHB-Lite slave, register bank and fabric side of both transfers
-``vs_sram_512x64``          Wrapper of the cluster SRAM
-``vs_sram_512x32``          Wrapper of the track SRAM
-``vs_sram_256x64``          Wrapper of the queue SRAM
-``vs_clock_gate``           Wrapper of the clock-gate cell
-``vs_sync``                 Two-stage synchronizer
-``vs_reset_sync``           Core reset synchronizer
-==========================  ==========================================================
+======================  ======================================================================
+Module                  Function
+======================  ======================================================================
+``vertex_selector``     Top level
+``vs_front_end``        Ingest, frame control, track file, veto, neutral lists, pair generator
+``vs_cluster_ingest``   One cluster stream, its SRAM ring and skid buffer
+``vs_track_ingest``     The track stream and both arm SRAM rings
+``vs_frame_control``    Tag comparison, drops, time-out, frame start and configuration apply
+``vs_track_file``       The 16 tracks of the frame in flops
+``vs_veto``             Cluster reads and the one-pass compare
+``vs_neutral_list``     The two neutral lists and their configuration copies
+``vs_pair_generator``   Pair order and issue
+``vs_solver_lane``      One solver lane
+``vs_candidate_queue``  Two banks, write buffers, read grant and output register
+``vs_decision``         Frame records and decision words
+``vs_counters``         Event counters and their snapshot handshake
+``vs_config_core``      Core side of the configuration transfer
+``vs_ahb_regs``         AHB-Lite slave, register bank and fabric side of both transfers
+``vs_sram_512x64``      Wrapper of the cluster SRAM
+``vs_sram_512x32``      Wrapper of the track SRAM
+``vs_sram_256x64``      Wrapper of the queue SRAM
+``vs_clock_gate``       Wrapper of the clock-gate cell
+``vs_sync``             Two-stage synchronizer
+``vs_reset_sync``       Core reset synchronizer
+======================  ======================================================================

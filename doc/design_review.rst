@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan of the vertex selector was reviewed against the requirements before
+design work started, by reviewers who had only those two documents and the
+kit's data. A second review of the plan added cases R2-1 to R2-4, and cases
+DR-14 to DR-16 were found while the specification was written. Each row gives
+the failing case, its severity, the fix now in the specification, and the
+testbench run (``+test=NAME``) or flow run that covers it. The results of
+those runs are in the README and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A core reset while the track stream is mid-frame makes the rest of that frame the first track frame, so every later frame is vetoed against the wrong tracks without a flag.
+     - serious
+     - ``track_tag`` sideband. Each stream discards words up to its first ``last`` after a core reset. Frame start compares tags and drops older frames with a dropped-frame word.
+     - ``core_reset``
+   * - DR-2
+     - The first frame after a core reset closed before the configuration reached the core, so it used reset-value windows.
+     - serious
+     - Stream ``ready`` stays low after a core reset until one complete set has been applied.
+     - ``core_reset``
+   * - DR-3
+     - Writing Q_min and then Q_max let a frame start between them with an empty or too wide window.
+     - serious
+     - Staged registers and an apply bit. The whole set crosses in one transfer and is applied at the next frame start.
+     - ``config``
+   * - DR-4
+     - A fabric reset during a transfer cleared the held data while the core was capturing it.
+     - serious
+     - The holding register has no reset and loads only while no request is outstanding. A fabric reset sends the reset set as one transfer.
+     - ``fabric_reset``, ``resets``
+   * - DR-5
+     - A synchronizer on HRESETn kept the slave in reset for two cycles after the master left it, so a write in the first cycle was lost.
+     - serious
+     - ``fabric_rst_n`` resets the fabric domain directly. Its release is synchronous to ``fabric_clk`` and timed as recovery and removal.
+     - ``fabric_reset``
+   * - DR-6
+     - ``merger_read`` held high on an empty queue took the bank that the next write needed, or popped a candidate still in the write buffer.
+     - serious
+     - A read is granted only when the oldest candidate is in its SRAM, judged from registered state. Otherwise valid is low and nothing is popped.
+     - ``queue``
+   * - DR-7
+     - Two lanes need two writes and one read a cycle on two single-port banks.
+     - serious
+     - A read of a bank whose write buffer is full is refused. Candidates are dropped only when the queue is full. With one lane no read is refused while a candidate waits.
+     - ``queue`` (one lane)
+   * - DR-8
+     - With one neutral list a frame cost 143 to 175 cycles, and frames closing 100 cycles apart missed the 200-cycle latency.
+     - serious
+     - Two neutral lists and a generator that changes frames without an idle cycle. The latency is specified for frames that close 120 cycles apart or more.
+     - ``workload``
+   * - DR-9
+     - V = floor(sqrt(Q)) kept the pion mass in it, in a unit of about 86 mm.
+     - serious
+     - Z2 = floor(Q K_m / 2^16) with K_m = 48280, and V in units of 100 mm. The window tests stay on Q.
+     - ``smoke``, ``cases``, model tests
+   * - DR-10
+     - The 7.2 ns stage budget left out the scan flop's clock-to-output and setup and the skew of gated branches.
+     - serious
+     - About 6.6 ns of logic a stage. Large products are split over two stages within the 20-cycle limit.
+     - placed timing at the slow corner (``runs/``)
+   * - DR-11
+     - The outline was sized from the area before the scan swap, so placement would start at 56%, not 53%.
+     - serious
+     - Every flop is counted at the scan cell's area when the outline is set.
+     - ``make check-floorplan`` in CI
+   * - DR-12
+     - The latency table used the best veto order.
+     - minor
+     - The table shows the worst order (16 matched clusters first), 179 cycles.
+     - ``workload``
+   * - DR-13
+     - SRAM setup and hold figures were understated for A_MEN, A_WEN, A_DIN and A_BM.
+     - minor
+     - Figures by pin group, and room for hold buffers along each SRAM pin edge.
+     - hold at slow and fast after repair, first full pass
+   * - DR-14
+     - A frame start could load new Q windows while the previous frame's pairs were still in the lane, so the end of a frame used the next set.
+     - serious
+     - Each neutral list keeps its frame's lane configuration, and a list is free only after its frame end token has left the lane.
+     - ``config``
+   * - DR-15
+     - A fabric reset shorter than the handshake let the fabric side reload the holding register while the core was still capturing the previous request.
+     - serious
+     - Each reset lasts at least 8 core and 4 fabric cycles, so the other side has seen the request or acknowledge fall.
+     - ``fabric_reset``, ``resets``
+   * - DR-16
+     - A frame dropped while an earlier frame was still in the lane would send its decision word first, out of frame order.
+     - minor
+     - Decision words come from a queue of frame records kept in start and drop order.
+     - ``cases`` (mismatch case)
+   * - R2-1
+     - A core reset alone blocked all streams for good, because no configuration transfer ever came.
+     - serious
+     - The core sends a synchronized ``core_waiting`` level. While it is set, the fabric side resends the holding register without reloading it.
+     - ``core_reset``
+   * - R2-2
+     - After an outage of 200 frames, tags 256 frames apart were taken as equal and unrelated frames were combined.
+     - serious
+     - A closed head frame that waits 3072 cycles for another stream starts the stream-loss state, which drops closed head frames until every stream has one again.
+     - ``outage``
+   * - R2-3
+     - A second apply during a transfer was lost or sent a mixed set while the status reported success.
+     - serious
+     - ``busy`` lasts until the set is applied. An apply written while busy is ignored and sets ``apply_error``. An accepted apply clears ``applied``.
+     - ``config``
+   * - R2-4
+     - 32 clusters on each stream gave 64 veto reads, 211 cycles of latency, and a result that depended on the counting rule.
+     - serious
+     - The limit of 32 applies per frame in veto order, half 0 first. The veto stops after 32, releases both slots and sets ``input_error``.
+     - ``errors``
