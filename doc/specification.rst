@@ -122,14 +122,17 @@ numbers: the heads with the smallest difference (0 for half 0 itself) are
 dropped.
 
 A stream that stops must not hold the others for long, nor let its tags alias
-after a long outage. When some head has held a closed frame for 3072 cycles
-(16 frame periods) while some other head has none, frame control enters the
-stream-loss state. In that state it drops closed head frames, oldest tag first
-and one decision word each, as long as some head has no closed frame. The
-state ends when every head holds a closed frame, and normal comparison
-resumes. Tag differences of the heads then stay far below 128. A skew of up to
-15 frames at the nominal frame period (2880 cycles) does not reach the
-time-out.
+after a long outage. A time-out counter runs while frame control is idle and
+some heads, but not all, hold a closed frame. It restarts after every frame
+start or drop. When it reaches 3072 cycles (16 frame periods), frame control
+enters the stream-loss state. In that state each ring keeps only its newest
+closed frame. Older closed frames at the heads are dropped, oldest tag first,
+and every head with that tag goes in one decision word. While half 0 has no
+closed frame, tags are compared with the first closed head in the order
+half 0, half 1, tracks. The state ends when every head holds a closed frame,
+and normal comparison resumes, so tag differences of the heads stay far below
+128. A skew of up to 15 frames at the nominal frame period (2880 cycles) does
+not reach the time-out.
 
 Frame control is otherwise idle between frames. While it is idle it applies a
 configuration set that has arrived from the fabric side; a frame therefore
