@@ -1,0 +1,18 @@
+# Team tools
+
+THREADS ?= 4
+
+# Synthesis
+SYNTHESIS      ?= gatesyn
+SYNTHESIS_RUN   = $(SYNTHESIS) tools/synth.tcl
+
+# Place and route, with the OpenROAD command line
+PNR            ?= laypnr
+PNR_RUN         = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation
+SIMULATOR      ?= poppy
+
+# Equivalence
+EQUIVALENCE    ?= eqcheck
+EQUIVALENCE_RUN = tools/equiv.sh
