@@ -1,0 +1,89 @@
+# Bit-sliced lane registers
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set cx0 [microns [$core xMin]]
+set cy0 [microns [$core yMin]]
+set cx1 [microns [$core xMax]]
+set cy1 [microns [$core yMax]]
+
+# Collect the pipeline registers of each lane by stage
+set lane_registers [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_flop_masters} continue
+    set name [plain_name $inst]
+    if {![regexp "${lane_pattern}(.*\\.)?${stage_pattern}" $name -> lane inner stage]} continue
+    dict lappend lane_registers $lane [list $stage $name $inst]
+}
+if {![dict size $lane_registers]} {
+    error "no lane pipeline registers match $lane_pattern and $stage_pattern"
+}
+
+# The region lies between the track SRAMs and the queue banks, clear of their keep-outs
+lassign $sram_masters cluster_master track_master queue_master
+set region_x0 $cx1
+set region_y1 $cy1
+foreach inst [instances_of $track_master] {
+    set box [$inst getBBox]
+    set region_x0 [expr {min($region_x0, [microns [$box xMin]])}]
+    set region_y1 [expr {min($region_y1, [microns [$box yMin]] - $macro_halo - $pin_channel)}]
+}
+set region_y0 $cy0
+foreach inst [instances_of $queue_master] {
+    set box [$inst getBBox]
+    set region_y0 [expr {max($region_y0, [microns [$box yMax]] + $macro_halo)}]
+}
+set region_x0 [expr {$region_x0 + $bitslice_margin}]
+set region_x1 [expr {$cx1 - $bitslice_margin}]
+set region_y0 [expr {$region_y0 + $bitslice_margin}]
+set region_y1 [expr {$region_y1 - $bitslice_margin}]
+puts [format "Bit slice region %.2f %.2f to %.2f %.2f" $region_x0 $region_y0 $region_x1 $region_y1]
+
+# Row orientation by row index
+set row_orients {}
+foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] {
+    lappend row_orients [$row getOrient]
+}
+
+# One band of rows for each lane, one column for each stage, one row for each bit from the top down
+set lanes [lsort -integer [dict keys $lane_registers]]
+set first_row [expr {int(ceil(($region_y0 - $cy0) / $row_height))}]
+set last_row [expr {int(floor(($region_y1 - $cy0) / $row_height)) - 1}]
+set rows_per_lane [expr {($last_row - $first_row + 1) / [llength $lanes]}]
+set sites_file [open $build_dir/bitslice_sites.txt w]
+set placed 0
+
+foreach lane $lanes {
+    set registers [dict get $lane_registers $lane]
+    set stages [lsort -integer -unique [lmap register $registers { lindex $register 0 }]]
+    set column_pitch [expr {($region_x1 - $region_x0) / [llength $stages]}]
+    set top_row [expr {$last_row - [lsearch $lanes $lane] * $rows_per_lane}]
+    set column 0
+    foreach stage $stages {
+        set bits [lsort -dictionary -index 1 [lsearch -all -inline -index 0 $registers $stage]]
+        set x [expr {$region_x0 + $column * $column_pitch}]
+        set row $top_row
+        foreach bit $bits {
+            set inst [lindex $bit 2]
+            set width [microns [[$inst getMaster] getWidth]]
+            # Start another column beside this one when the lane band is full
+            if {$row <= $top_row - $rows_per_lane} {
+                set x [expr {$x + $width + $site_width}]
+                set row $top_row
+            }
+            set site_x [expr {$cx0 + round(($x - $cx0) / $site_width) * $site_width}]
+            set site_y [expr {$cy0 + $row * $row_height}]
+            set orient [lindex $row_orients $row]
+            $inst setOrient $orient
+            $inst setLocation [dbu $site_x] [dbu $site_y]
+            $inst setPlacementStatus FIRM
+            puts $sites_file [format "%s %.3f %.3f %s" [lindex $bit 1] $site_x $site_y $orient]
+            incr placed
+            incr row -1
+        }
+        incr column
+    }
+    puts [format "Bit slice lane %s: %d stages, column pitch %.2f um" $lane [llength $stages] $column_pitch]
+}
+close $sites_file
+puts "Bit slice: $placed registers placed and fixed"

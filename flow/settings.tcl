@@ -1,0 +1,113 @@
+# Vertex selector flow settings
+
+# Design
+set top vertex_selector
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+set synth_dir $build_dir/synth
+set constraints_func constraints/vertex_selector.func.sdc
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $kit/sg13g2_stdcell
+set sram_dir $kit/sg13g2_sram
+set sram_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $cell_dir/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters {
+    lappend cell_lefs $sram_dir/lef/$master.lef
+}
+
+# Corners, each with its cells first and its SRAM views after them
+set corners {slow typ fast}
+set corner_names {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+foreach corner $corners {
+    lassign [dict get $corner_names $corner] cell_corner sram_corner
+    set libs($corner) [list $cell_dir/lib/sg13g2_stdcell_$cell_corner.lib]
+    foreach master $sram_masters {
+        lappend libs($corner) $sram_dir/lib/${master}_$sram_corner.lib
+    }
+}
+
+# Synthesis
+# Scan flops are sized by sg13g2_sdfrbpq_1, which every plain flop becomes
+set scan_flop_area 63.504
+
+# Floorplan
+# The first estimate of 0.72 mm2 of cells and 0.646 mm2 of SRAM at 53% gives a core of 2.58 mm2,
+# which at 1.6:1 is about 2030 um by 1270 um. Both sides are snapped to the site and row grid.
+set core_width 2030.0
+set core_height 1270.0
+# The margin is a whole number of both track pitches (21 x 0.48 and 24 x 0.42), so that tracks
+# counted from the die corner fall on the pin grid of the rows
+set core_margin 10.08
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set target_utilization 53.0
+
+# Routing layers and tracks
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# Macros
+# Keep-out ring around every SRAM, and a deeper soft keep-out along the pin edge that leaves room
+# for the hold buffers of about 400 SRAM inputs
+set macro_halo 6.0
+set pin_channel 30.0
+# Space between SRAMs that stand side by side, and between the two queue banks
+set macro_spacing 40.0
+set queue_channel 100.0
+
+# Pins
+set pin_hor_layers {Metal3}
+set pin_ver_layers {Metal4}
+set pin_corner_avoidance 10.0
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.0
+set top_strap_offset 20.0
+set macro_strap_width 2.2
+set macro_strap_pitch 40.0
+
+# Scan
+set scan_chains 8
+set core_scan_chains 7
+set scan_swap {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_flop_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+# Chains run in bands of this height, alternating in direction
+set scan_band_height 20.0
+
+# Bit-sliced lane
+set lane_pattern {g_lane\[([0-9]+)\]\.u_lane\.}
+set stage_pattern {stage([0-9]+)_}
+set bitslice_tolerance 5.0
+# Columns start east of the cluster SRAMs and stop short of the queue banks, one per stage
+set bitslice_margin 20.0
+
+# Global placement
+set place_density 0.60
+
+# Repair
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.0
+set max_wire_length 500
