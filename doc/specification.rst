@@ -76,6 +76,12 @@ with eight chains, chains 0 to 6 on ``core_clk`` and chain 7 on
 reset synchronizer passes ``core_rst_n`` directly, and every clock gate is
 enabled by ``scan_en``. SRAM enables are held off while ``scan_en`` is 1.
 
+The scan ports have their own budgets. In ``shift`` the neighbours use half
+of the 40 ns period outside the block, 20 ns, on ``scan_in`` and ``scan_out``.
+In ``func`` they carry no traffic but are still timed, at half of their
+chain's clock period (4.16 ns on ``core_clk`` for chains 0 to 6, 10 ns on
+``fabric_clk`` for chain 7). ``fabric_rst_n`` takes the AHB budget of 10 ns.
+
 Data path
 ---------
 
