@@ -329,9 +329,9 @@ Last input word to frame closed in the ring           2
 Track file load (16 tracks from one arm)              18
 First neutral entry (16 matched clusters read first)  20
 120 pairs issued, one a cycle                         121
-Lane, pair issue to candidate write (at most 20)      16 planned
+Lane, pair issue to candidate write (at most 20)      11
 Decision word at the port                             2
-Total (at most 200)                                   179
+Total (at most 200)                                   174
 ====================================================  ==========
 
 With full frames offered back to back, one lane evaluates 1000 pairs in every
