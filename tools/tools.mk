@@ -12,6 +12,7 @@ PNR_RUN         = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Simulation
 SIMULATOR      ?= poppy
+SIMULATE        = tools/simulate.sh
 
 # Equivalence
 EQUIVALENCE    ?= eqcheck
