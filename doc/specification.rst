@@ -286,15 +286,18 @@ and synchronized acknowledge both low), and it is not cleared by
 
 The core captures the set on the rising edge of its synchronized request and
 applies it when frame control is next idle (see *Frame start*). It raises the
-acknowledge when the set is applied. ``busy`` falls and ``applied`` rises when
-the acknowledge has returned and the request has been withdrawn. An apply
+acknowledge when the set is applied. The fabric side then withdraws the
+request, and ``busy`` falls and ``applied`` rises once the acknowledge has
+fallen again, so the next accepted apply finds the handshake idle and loads
+its set at once. An apply
 written while ``busy`` is 1 is ignored and sets ``apply_error``, so a set is
 never mixed with later register writes.
 
 The fabric side also sends a set without any software action:
 
 - after a fabric reset it loads the reset values into the holding register and
-  sends them;
+  sends them, even when software writes a register before the load, and
+  ``busy`` reads 1 until that set is applied;
 - while the synchronized ``core_waiting`` level is 1 and no request is
   outstanding, it sends the holding register again, without reloading it, so
   the core gets back the last set that was sent.
