@@ -155,7 +155,7 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
 Offset  Name            Type   Reset        Fields
 ======  ==============  =====  ===========  ===================================================================================================
 0x00    ``CONTROL``     W      --           bit 0 ``apply``: writing 1 sends the configuration set; reads 0
-0x04    ``STATUS``      R/W1C  0x0          bit 0 ``busy``, bit 1 ``applied``, bit 2 ``apply_error`` (write 1 to clear), bit 3 ``core_waiting``
+0x04    ``STATUS``      R/W1C  0x1          bit 0 ``busy``, bit 1 ``applied``, bit 2 ``apply_error`` (write 1 to clear), bit 3 ``core_waiting``
 0x08    ``WINDOW_XY``   R/W    0x0008_0008  bits 10:0 ``window_x`` (W_x), bits 26:16 ``window_y`` (W_y)
 0x0C    ``WINDOW_T``    R/W    0x0000_0003  bits 7:0 ``window_t`` (W_t)
 0x10    ``Q_MIN``       R/W    0x0000_0000  bits 29:0 Q_min
