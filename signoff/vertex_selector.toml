@@ -99,3 +99,45 @@ name = ["ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.config_request", "u_ahb_regs.snapshot_acknowledge", "u_config_core.acknowledge", "u_config_core.waiting", "u_counters.snapshot_request"]
+reason = "request, acknowledge and waiting levels of the configuration and counter handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.holding"]
+to = ["u_config_core.pending_set"]
+reason = "the configuration set is held stable while the request is outstanding and captured on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+to = ["u_ahb_regs.copies", "u_ahb_regs.hrdata"]
+reason = "the counter snapshot is held stable while the request is outstanding and captured on the synchronized request edge, also straight into a read in that cycle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchronizer"
+
+# Ports that the specification leaves unused or constant
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has no wait states and never answers with an error"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-addressed, NONSEQ and SEQ start a transfer alike, and no register has bits 31 and 30"
+
+[[allow]]
+what = "unread_input"
+names = ["cluster0_data[53]", "cluster0_data[54]", "cluster0_data[55]", "cluster0_data[56]", "cluster0_data[57]", "cluster0_data[58]", "cluster0_data[59]", "cluster0_data[60]", "cluster0_data[61]", "cluster0_data[62]", "cluster0_data[63]",
+         "cluster1_data[53]", "cluster1_data[54]", "cluster1_data[55]", "cluster1_data[56]", "cluster1_data[57]", "cluster1_data[58]", "cluster1_data[59]", "cluster1_data[60]", "cluster1_data[61]", "cluster1_data[62]", "cluster1_data[63]"]
+reason = "bits 63 to 53 of a cluster word are zero and ignored by the block"
