@@ -9,6 +9,9 @@ SYNTHESIS_RUN   = $(SYNTHESIS) tools/synth.tcl
 # Place and route, with the OpenROAD command line
 PNR            ?= laypnr
 PNR_RUN         = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+# Scripts that the flow sources at fixed points, for options that only this router has
+PNR_HOOKS      ?= tools/pnr_hooks
+export PNR_HOOKS
 
 # Simulation
 SIMULATOR      ?= poppy
