@@ -6,6 +6,7 @@ REPORTS   = $(BUILD_DIR)/reports
 PDK_ROOT ?= /opt/pdk
 SIGNOFF_SDC_DIR ?= /opt/signoff
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 SHELL     = /bin/bash
 
 include tools/tools.mk
@@ -17,15 +18,21 @@ SETTINGS  = flow/settings.tcl flow/setup.tcl
 # Create the cache folder that the build link points to, if it is not there yet
 $(shell if [ -L build ]; then mkdir -p "$$(readlink build)"; fi)
 
-export BUILD_DIR PDK_ROOT SIGNOFF_SDC_DIR THREADS SYNTHESIS EQUIVALENCE
+# A trial may let detailed routing start despite some overflow of the global routes
+ROUTE_OVERFLOW_LIMIT ?= 0
+
+export BUILD_DIR PDK_ROOT SIGNOFF_SDC_DIR THREADS SYNTHESIS EQUIVALENCE ROUTE_OVERFLOW_LIMIT
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth floorplan place equiv check-floorplan picture ci-flow clean FORCE
+.PHONY: all synth floorplan place equiv check-floorplan picture ci-flow clean FORCE \
+	cts route eco final final-picture views check-bitslice ir-drop layout
 .DELETE_ON_ERROR:
 
 all: ci-flow
 
 ci-flow: synth floorplan place equiv check-floorplan
+
+layout: final final-picture views check-bitslice ir-drop
 
 SYNTH_NETLIST = $(BUILD_DIR)/synth/$(TOP).v
 FLOORPLAN_DEF = $(BUILD_DIR)/floorplan/$(TOP).def
@@ -33,12 +40,33 @@ PLACE_DEF     = $(BUILD_DIR)/place/$(TOP).def
 PLACE_NETLIST = $(BUILD_DIR)/place/$(TOP).v
 EQUIV_LOG     = $(REPORTS)/equiv.log
 PICTURE       = $(BUILD_DIR)/place/$(TOP).png
+CTS_DEF       = $(BUILD_DIR)/cts/$(TOP).def
+ROUTE_ODB     = $(BUILD_DIR)/route/$(TOP).odb
+FINAL_DIR     = $(BUILD_DIR)/final
+FINAL_ODB     = $(FINAL_DIR)/$(TOP).odb
+FINAL_DEF     = $(FINAL_DIR)/$(TOP).def
+FINAL_GDS     = $(FINAL_DIR)/$(TOP).gds
+FINAL_PICTURE = $(FINAL_DIR)/$(TOP).png
+CORNERS       = slow typ fast
+FINAL_SPEF    = $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef)
+VIEWS_DIR     = $(BUILD_DIR)/views
+VIEW_LIBS     = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_LAYOUT   = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
+IR_LOG        = $(REPORTS)/ir_drop.log
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
 equiv: $(EQUIV_LOG)
 picture: $(PICTURE)
+cts: $(CTS_DEF)
+route: $(ROUTE_ODB)
+eco: $(FINAL_ODB)
+final: $(FINAL_GDS)
+final-picture: $(FINAL_PICTURE)
+views: $(VIEW_LIBS) $(VIEW_LAYOUT)
+ir-drop: $(IR_LOG)
 
 # Stamps hold the hashes of a stage's inputs and change only with their content, so that dates never
 # trigger a stage and a fresh checkout over an old build redoes only what changed
@@ -51,18 +79,36 @@ endef
 
 SYNTH_INPUTS = $(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk flow/settings.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/$(TOP).func.sdc $(SETTINGS) \
-	flow/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+	flow/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
+	flow/stages.tcl
 PLACE_INPUTS = $(FLOORPLAN_DEF) constraints/$(TOP).func.sdc $(SETTINGS) \
 	flow/run_place.tcl flow/bitslice.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl \
 	flow/checks.tcl
 EQUIV_INPUTS = $(PLACE_NETLIST) $(RTL_FILES) tools/equiv.sh tools/tools.mk flow/settings.tcl
 PICTURE_INPUTS = $(PLACE_DEF) flow/settings.tcl flow/picture.tcl
+LATE_INPUTS = constraints/$(TOP).func.sdc $(SETTINGS) flow/stages.tcl
+CTS_INPUTS = $(PLACE_DEF) $(LATE_INPUTS) flow/run_cts.tcl flow/cts.tcl flow/cts_repair.tcl \
+	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
+ROUTE_INPUTS = $(CTS_DEF) $(LATE_INPUTS) flow/run_route.tcl flow/global_route.tcl flow/detail_route.tcl
+ECO_INPUTS = $(ROUTE_ODB) $(LATE_INPUTS) flow/run_eco.tcl flow/eco.tcl
+GDS_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/merge_gds.py
+FINAL_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/final_picture.tcl
+VIEWS_INPUTS = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/settings.tcl flow/views.tcl \
+	flow/views_layout.tcl
+IR_INPUTS = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/settings.tcl scripts/check_ir_drop.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS) --version))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR) -version))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR) -version))
 $(eval $(call stamp,equiv,$(EQUIV_INPUTS),$(EQUIVALENCE) --version))
 $(eval $(call stamp,picture,$(PICTURE_INPUTS),$(OPENROAD) -version))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR) -version))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(PNR) -version))
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR) -version))
+$(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v))
+$(eval $(call stamp,final_picture,$(FINAL_PICTURE_INPUTS),$(OPENROAD) -version))
+$(eval $(call stamp,views,$(VIEWS_INPUTS),$(PNR) -version))
+$(eval $(call stamp,ir_drop,$(IR_INPUTS),$(PNR) -version))
 
 # Synthesis
 $(SYNTH_NETLIST): $(BUILD_DIR)/stamps/synth.hash
@@ -113,7 +159,101 @@ $(PICTURE): $(BUILD_DIR)/stamps/picture.hash
 		|| { tail -20 $(REPORTS)/picture.log; exit 1; }
 	@echo "Picture in $@"
 
+# Clock trees and timing repair with the trees
+$(CTS_DEF): $(BUILD_DIR)/stamps/cts.hash
+	@echo "== clock tree"
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/run_cts.tcl > $(REPORTS)/cts.log 2>&1 || { tail -30 $(REPORTS)/cts.log; exit 1; }; \
+	echo "cts $$(( $$(date +%s) - start )) s" > $(REPORTS)/cts.time
+	@grep -E '^(Clock tree|Timing|Saved)' $(REPORTS)/cts.log || true
+	@cat $(REPORTS)/cts.time
+
+# Global routing, antenna repair, fill and detailed routing
+$(ROUTE_ODB): $(BUILD_DIR)/stamps/route.hash
+	@echo "== routing"
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/run_route.tcl > $(REPORTS)/route.log 2>&1 || { tail -30 $(REPORTS)/route.log; exit 1; }; \
+	echo "route $$(( $$(date +%s) - start )) s" > $(REPORTS)/route.time
+	@grep -E '^(Antenna|Global route|Timing|Routing|Saved)' $(REPORTS)/route.log || true
+	@cat $(REPORTS)/route.time
+
+# Repair on extracted parasitics, final database, layout, netlist and parasitics
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).v $(FINAL_SPEF) &: $(BUILD_DIR)/stamps/eco.hash
+	@echo "== engineering change"
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/run_eco.tcl > $(REPORTS)/eco.log 2>&1 || { tail -30 $(REPORTS)/eco.log; exit 1; }; \
+	echo "eco $$(( $$(date +%s) - start )) s" > $(REPORTS)/eco.time
+	@grep -E '^(ECO|Timing)' $(REPORTS)/eco.log || true
+	@cat $(REPORTS)/eco.time
+
+# Cells and SRAMs merged from the kit's GDS
+$(FINAL_GDS): $(BUILD_DIR)/stamps/gds.hash
+	@echo "== GDS"
+	@sram_masters=$$(tclsh <<< 'source flow/settings.tcl; puts $$sram_masters'); \
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file_out=$@ \
+		-rd "sram_masters=$$(echo $$sram_masters)" > $(REPORTS)/gds.log 2>&1 || { tail -20 $(REPORTS)/gds.log; exit 1; }
+	@grep -E '^GDS: wrote' $(REPORTS)/gds.log
+
+# Picture of the routed layout
+$(FINAL_PICTURE): $(BUILD_DIR)/stamps/final_picture.hash
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/final_picture.tcl > $(REPORTS)/final_picture.log 2>&1 \
+		|| { tail -20 $(REPORTS)/final_picture.log; exit 1; }
+	@echo "Picture in $@"
+
+# Timing views, one session for each corner
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/stamps/views.hash
+	@echo "== timing view $*"
+	@VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(REPORTS)/views_$*.log 2>&1 || { tail -20 $(REPORTS)/views_$*.log; exit 1; }
+	@grep -E '^Views' $(REPORTS)/views_$*.log
+
+# Abstract, netlist, parasitics and constraints
+$(VIEW_LAYOUT) &: $(BUILD_DIR)/stamps/views.hash
+	@echo "== layout views"
+	@$(PNR_RUN) flow/views_layout.tcl > $(REPORTS)/views_layout.log 2>&1 || { tail -20 $(REPORTS)/views_layout.log; exit 1; }
+	@grep -E '^Views' $(REPORTS)/views_layout.log
+
+# Static IR drop at the typical corner
+$(IR_LOG): $(BUILD_DIR)/stamps/ir_drop.hash
+	@echo "== IR drop"
+	@$(PNR_RUN) scripts/check_ir_drop.tcl > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	@mv $@.run $@
+	@grep -E '^(IR drop|PASS|FAIL)' $@
+
+# Lane registers at their sites after routing, checked on every run
+check-bitslice: $(FINAL_DEF)
+	@echo "== bit-slice check"
+	@$(OPENROAD) -no_init -no_splash -exit scripts/check_bitslice.tcl 2>&1 | tee $(REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; \
+	exit $${PIPESTATUS[0]}
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Scan shift and reset checks on the newest stitched netlist
+STITCHED = $(wildcard $(BUILD_DIR)/final/$(TOP).v $(BUILD_DIR)/route/$(TOP).v $(PLACE_NETLIST))
+STITCHED_NETLIST ?= $(if $(STITCHED),$(firstword $(shell ls -t $(STITCHED))),$(PLACE_NETLIST))
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+CHECK_DIR = $(BUILD_DIR)/checks
+
+export SIMULATOR SIMULATE
+
+.PHONY: check-scan check-xprop
+
+check-scan: $(STITCHED_NETLIST) $(SCAN_CHAINS)
+	@echo "== scan shift check"
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); \
+	tests/scan/check_scan.sh $(STITCHED_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan 2>&1 | tee $(REPORTS)/check_scan.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "check-scan $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+check-xprop: $(STITCHED_NETLIST)
+	@echo "== reset X-propagation check"
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); \
+	tests/xprop/check_xprop.sh $(STITCHED_NETLIST) $(CHECK_DIR)/xprop 2>&1 | tee $(REPORTS)/check_xprop.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "check-xprop $$(( $$(date +%s) - start )) s"; \
+	exit $$status

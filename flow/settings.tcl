@@ -80,8 +80,18 @@ set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.0
 set top_strap_offset 20.0
+# Metal5 straps lie midway between two rails, the first two and a half rows above the core edge and
+# the other net nine rows above it
+set core_strap_width 2.2
+set core_strap_pitch 75.6
+set core_strap_rows 9
 set macro_strap_width 2.2
 set macro_strap_pitch 40.0
+# The chip's TopMetal2 straps are assumed 100 um apart for each net, and feed the block where they
+# cross its TopMetal1 straps
+set chip_strap_pitch 100.0
+set supply_voltage 1.2
+set ir_drop_limit 3.0
 
 # Scan
 set scan_chains 8
@@ -111,3 +121,48 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0.0
 set max_wire_length 500
+
+# Clock trees
+# A leaf cluster holds at most 8 sinks, the fanout limit of the kit
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+
+# Timing repair after the tree
+# The SRAM clock pins get a hold uncertainty of 0.15 ns in the flow, 0.1 ns above that of the clocks,
+# which leaves the SRAM inputs a hold margin of 0.1 ns against 0.03 ns at the flops
+set hold_margin 0.03
+set sram_hold_uncertainty 0.15
+set cts_setup_margin 0.05
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set sram_metal1_ring 0.5
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_setup_margin 0.05
+# Detailed routing starts only without overflow and if setup misses by less than this at global route.
+# A trial can allow some overflow with ROUTE_OVERFLOW_LIMIT in the environment.
+set route_setup_limit -0.05
+set route_overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+
+# Detailed routing
+set route_threads 8
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair on the routed layout
+set eco_rounds 3
+set eco_setup_margin 0.02
+set eco_hold_margin 0.02
+set hold_buffer sg13g2_dlygate4sd3_1
+# Sign-off limit of the slew at register clock pins at the typical corner, and the cell that drives
+# a clock net that breaks it
+set clock_slew_limit 0.15
+set clock_driver sg13g2_buf_16
+
+# Extraction
+# The kit's rules are nominal, so the slow corner scales capacitance by 1.12 and the fast corner by 0.88
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
