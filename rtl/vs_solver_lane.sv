@@ -218,7 +218,9 @@ module vs_solver_lane
   logic               stage4_end_valid;
   logic               stage4_end_list;
   logic               stage4_end_overflow;
-  logic               stage4_pass;
+  logic               stage4_in_window;
+  logic [31:0]        stage4_s;
+  logic [49:0]        stage4_momentum_limit;
   logic [29:0]        stage4_z2;
   logic [29:0]        stage4_q;
   logic [3:0]         stage4_index_a;
@@ -229,9 +231,7 @@ module vs_solver_lane
   logic [29:0]        window_min;
   logic [29:0]        window_max;
   logic [45:0]        vertex_square;
-  logic [49:0]        momentum_limit;
   logic               in_window;
-  logic               in_momentum;
 
   // The configuration of a list may change only after its frame end token
   // has left the lane. It can therefore be read at any stage of a pair.
@@ -243,11 +243,6 @@ module vs_solver_lane
 
   // Apply the Q window
   assign in_window = window_min <= stage3_q && stage3_q <= window_max;
-
-  // Compare S * 2^16 with the whole product instead of forming T. This is
-  // the same test as S <= T and folds into the final adder of the product.
-  assign momentum_limit = stage3_k_pt * stage3_q;
-  assign in_momentum    = {2'b00, stage3_s, 16'h0000} <= momentum_limit;
 
   assign stage_enable[4] = stage3_valid;
 
@@ -266,7 +261,9 @@ module vs_solver_lane
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    stage4_pass    <= in_window && in_momentum;
+    stage4_in_window       <= in_window;
+    stage4_s               <= stage3_s;
+    stage4_momentum_limit  <= stage3_k_pt * stage3_q;
     stage4_z2      <= 30'(vertex_square >> 16);
     stage4_q       <= stage3_q;
     stage4_index_a <= stage3_index_a;
@@ -290,6 +287,7 @@ module vs_solver_lane
   logic [7:0]         stage5_tag;
   logic               stage5_list;
 
+  logic               in_momentum;
   logic               passed;
   logic               top_root;
   logic [1:0]         top_remainder;
@@ -313,7 +311,11 @@ module vs_solver_lane
   );
 
   // Drop failing pairs here to keep the root stages idle for them
-  assign passed          = stage4_valid && stage4_pass;
+  // Compare S * 2^16 with the registered product instead of forming T. This
+  // is the same test as S <= T. The product is registered on its own so that
+  // the equivalence checker sees a plain multiplier at stage 4.
+  assign in_momentum     = {2'b00, stage4_s, 16'h0000} <= stage4_momentum_limit;
+  assign passed          = stage4_valid && stage4_in_window && in_momentum;
   assign stage_enable[5] = passed;
 
   always_ff @(posedge clk or negedge rst_n) begin
