@@ -368,3 +368,11 @@ Module                  Function
 ``vs_sync``             Two-stage synchronizer
 ``vs_reset_sync``       Core reset synchronizer
 ======================  ======================================================================
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 3e55854, with ``LANES`` at 1 and the outline at
+53% starting utilization (core 1980.96 um by 1239.84 um). From then on an RTL
+change needs a reason from a report, a review or a failing test, and each one
+is recorded in ``runs/``.

@@ -42,10 +42,11 @@ foreach corner $corners {
 set scan_flop_area 63.504
 
 # Floorplan
-# The first estimate of 0.72 mm2 of cells and 0.646 mm2 of SRAM at 53% gives a core of 2.58 mm2,
-# which at 1.6:1 is about 2030 um by 1270 um. Both sides are snapped to the site and row grid.
-set core_width 2030.0
-set core_height 1270.0
+# Outline frozen with the RTL. Synthesis gives 0.654 mm2 of cells with every flop at the scan
+# flop's area, and the six SRAMs take 0.646 mm2. At 53% that is a core of 2.452 mm2, which at
+# 1.6:1 is 1980.9 um by 1238.1 um, snapped to 4127 sites by 328 rows.
+set core_width 1980.96
+set core_height 1239.84
 # The margin is a whole number of both track pitches (21 x 0.48 and 24 x 0.42), so that tracks
 # counted from the die corner fall on the pin grid of the rows
 set core_margin 10.08
@@ -69,6 +70,13 @@ set pin_channel 30.0
 # Space between SRAMs that stand side by side, and between the two queue banks
 set macro_spacing 40.0
 set queue_channel 100.0
+# The queue banks need about 80 hold buffers each, so their soft strips are shallower and leave the
+# channel between them to the queue logic
+set queue_pin_channel 10.0
+# Routing strip between the queue banks and the core edge
+set queue_route_channel 24.0
+# Cells kept in that channel at global placement, with the logic in front of them
+set queue_region_patterns {u_queue.* u_decision.*}
 
 # Pins
 set pin_hor_layers {Metal3}
