@@ -60,11 +60,30 @@ result placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 set legal [expr {![catch {check_placement} message]}]
 result legal $legal [expr {$legal ? "check_placement clean" : $message}]
 
-# Utilization with every flop at its scan cell's area
+# Utilization at the start of placement, after the scan swap, with every flop at its scan cell's
+# area. Cells that placement and repair added later are left out, so the floorplan stage's
+# instances are listed from its DEF.
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/floorplan/$top.def"}]
+set floorplan_insts [dict create]
+set stream [open $floorplan_def]
+set in_components 0
+while {[gets $stream line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+        dict set floorplan_insts [string map {\\ {}} $name] 1
+    }
+}
+close $stream
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
+    if {![dict exists $floorplan_insts [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
@@ -80,7 +99,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {$utilization <= $target_utilization}] \
-    [format "%.1f%% (cells %.0f um2 with %d flops as scan flops, SRAMs %.0f um2, core %.0f um2), target %.1f%%" \
+    [format "%.1f%% after the scan swap (cells %.0f um2 with %d flops as scan flops, SRAMs %.0f um2, core %.0f um2), target %.1f%%" \
         $utilization $cell_area $flops $macro_area $core_area $target_utilization]
 
 # Macro place, orientation and pin edge
