@@ -321,7 +321,7 @@ module vertex_selector_tb;
   endtask
 
   // Apply a set while the block is idle, so every later frame must use it
-  task automatic configure(config_t settings, string what);
+  task automatic configure(config_t settings, string what, bit quiet = 0);
     logic [31:0] status;
     if (!u_sb.idle())
       bench_error($sformatf("%s: configuration applied while frames are open", what));
@@ -330,7 +330,8 @@ module vertex_selector_tb;
     u_ahb.read(REG_STATUS, status);
     if (status[STATUS_CORE_WAITING])
       bench_error($sformatf("%s: STATUS %08h shows core_waiting after the set was applied", what, status));
-    $display("BENCH %0.0f ns: %s set applied, %s", $realtime, what, config_text(settings));
+    if (!quiet)
+      $display("BENCH %0.0f ns: %s set applied, %s", $realtime, what, config_text(settings));
   endtask
 
   task automatic read_counters();
@@ -347,9 +348,14 @@ module vertex_selector_tb;
     fabric_cycles(40);
     read_counters();
     foreach (counter_values[index])
-      if (counter_values[index] !== u_sb.expected_counter(index))
+      if (u_sb.counter_spread(index) == 0 && counter_values[index] !== u_sb.expected_counter(index))
         bench_error($sformatf("%s: %s reads %0d, expected %0d", what, counter_names[index], counter_values[index],
                               u_sb.expected_counter(index)));
+      else if ($isunknown(counter_values[index]) || counter_values[index] < u_sb.expected_counter(index) ||
+               longint'(counter_values[index]) > longint'(u_sb.expected_counter(index)) + u_sb.counter_spread(index))
+        bench_error($sformatf("%s: %s reads %0d, expected %0d to %0d", what, counter_names[index],
+                              counter_values[index], u_sb.expected_counter(index),
+                              longint'(u_sb.expected_counter(index)) + u_sb.counter_spread(index)));
     $display("BENCH %0.0f ns: %s counters FRAMES %0d DROPPED %0d PAIRS %0d CANDIDATES %0d LOST %0d OVERFLOW %0d ERRORS %0d",
              $realtime, what, counter_values[0], counter_values[1], counter_values[2], counter_values[3],
              counter_values[4], counter_values[5], counter_values[6]);
@@ -357,24 +363,35 @@ module vertex_selector_tb;
 
   // Stream traffic
 
-  function automatic void send_frame(vs_stimulus frame, logic [2:0] mask);
+  // Give a word after the first of its frame a random tag when mixed_tags is set
+  function automatic logic [7:0] word_tag(logic [7:0] tag, int index, bit mixed_tags);
+    return (mixed_tags && index > 0) ? 8'(random_word()) : tag;
+  endfunction
+
+  function automatic logic [63:0] cluster_with_tag(logic [63:0] word, int index, bit mixed_tags);
+    word[CLUSTER_TAG_LSB +: TAG_WIDTH] = word_tag(word[CLUSTER_TAG_LSB +: TAG_WIDTH], index, mixed_tags);
+    return word;
+  endfunction
+
+  function automatic void send_frame(vs_stimulus frame, logic [2:0] mask, bit mixed_tags = 0);
     if (mask[0]) begin
       if (frame.half0.size() == 0)
         u_cluster0.push(cluster_word(0, 0, 0, 0, frame.tag, 1), 1);
       foreach (frame.half0[index])
-        u_cluster0.push(frame.half0[index], index == frame.half0.size() - 1);
+        u_cluster0.push(cluster_with_tag(frame.half0[index], index, mixed_tags), index == frame.half0.size() - 1);
     end
     if (mask[1]) begin
       if (frame.half1.size() == 0)
         u_cluster1.push(cluster_word(0, 0, 0, 0, frame.tag, 1), 1);
       foreach (frame.half1[index])
-        u_cluster1.push(frame.half1[index], index == frame.half1.size() - 1);
+        u_cluster1.push(cluster_with_tag(frame.half1[index], index, mixed_tags), index == frame.half1.size() - 1);
     end
     if (mask[2]) begin
       if (frame.tracks.size() == 0)
         u_track.push({frame.tag, track_word(0, 0, 0, 0, 1)}, 1);
       foreach (frame.tracks[index])
-        u_track.push({frame.tag, frame.tracks[index]}, index == frame.tracks.size() - 1);
+        u_track.push({word_tag(frame.tag, index, mixed_tags), frame.tracks[index]},
+                     index == frame.tracks.size() - 1);
     end
   endfunction
 
@@ -388,6 +405,25 @@ module vertex_selector_tb;
     vs_stimulus frame;
     frame = new(8'hFF);
     send_frame(frame, 3'b111);
+  endfunction
+
+  function automatic int stream_pending(int stream);
+    case (stream)
+      0:       return u_cluster0.pending();
+      1:       return u_cluster1.pending();
+      default: return u_track.pending();
+    endcase
+  endfunction
+
+  // Words that send_frame puts on one stream, with the empty word of a frame that has none
+  function automatic int frame_words(vs_stimulus frame, int stream);
+    int count;
+    case (stream)
+      0:       count = frame.half0.size();
+      1:       count = frame.half1.size();
+      default: count = frame.tracks.size();
+    endcase
+    return (count == 0) ? 1 : count;
   endfunction
 
   function automatic bit streams_empty();
@@ -767,6 +803,8 @@ module vertex_selector_tb;
     logic [31:0] marker;
     int          write_id;
     int          read_id;
+    int          status_id;
+    int          status_ids[4];
 
     configure(set_o, "fabric reset");
     u_merger.set_mode(READ_MIXED);
@@ -789,13 +827,19 @@ module vertex_selector_tb;
                step, marker);
       @(negedge fabric_clk);
       u_ahb.start_reset(fabric_reset_cycles());
-      write_id = u_ahb.post_write(REG_WINDOW_T, marker);
-      read_id  = u_ahb.post_read(REG_WINDOW_T);
+      write_id  = u_ahb.post_write(REG_WINDOW_T, marker);
+      read_id   = u_ahb.post_read(REG_WINDOW_T);
+      status_id = u_ahb.post_read(REG_STATUS);
       u_sb.add_epoch(CONFIG_RESET);
-      u_ahb.wait_for(read_id);
+      u_ahb.wait_for(status_id);
       if (u_ahb.result(read_id) !== marker)
         bench_error($sformatf("fabric reset step %0d: WINDOW_T written in the first cycle reads %08h, expected %08h",
                               step, u_ahb.result(read_id), marker));
+
+      // The reset set cannot have made the round trip to the core by the third cycle
+      if ((u_ahb.result(status_id) & 32'h7) !== 32'h1)
+        bench_error($sformatf("fabric reset step %0d: STATUS %08h in the third cycle, expected busy alone", step,
+                              u_ahb.result(status_id)));
       check_register(REG_WINDOW_XY, 32'h0008_0008, "after fabric reset");
       wait_applied("reset set after fabric reset");
       u_sb.fence_epoch();
@@ -814,8 +858,17 @@ module vertex_selector_tb;
     u_sb.add_epoch(CONFIG_RESET);
     u_ahb.wait_for(write_id);
     u_ahb.present_in_reset = 0;
+
+    // Read STATUS in each of the first four cycles after the reset
+    foreach (status_ids[index])
+      status_ids[index] = u_ahb.post_read(REG_STATUS);
     while (u_ahb.in_reset())
       @(posedge fabric_clk);
+    u_ahb.wait_for(status_ids[3]);
+    foreach (status_ids[index])
+      if ((u_ahb.result(status_ids[index]) & 32'h7) !== 32'h1)
+        bench_error($sformatf("STATUS %08h in cycle %0d after a fabric reset, expected busy alone",
+                              u_ahb.result(status_ids[index]), index + 1));
     check_register(REG_WINDOW_XY, 32'h0008_0008, "write during fabric reset");
     wait_applied("reset set after the last fabric reset");
     u_sb.fence_epoch();
@@ -994,9 +1047,61 @@ module vertex_selector_tb;
     wait_idle(10000, "frames after the window change");
     check_counters("window change");
     u_merger.set_mode(READ_ALWAYS);
+    test_window_edges();
+  endtask
+
+  // Send one pair under its own set and check that the model decides it as planned
+  task automatic send_edge_pair(config_t settings, neutral_t a, neutral_t b, bit pass, string what);
+    if (evaluate_pair(a, b, settings).pass != pass)
+      bench_error($sformatf("%s: the model does not %s the planned pair", what, pass ? "pass" : "fail"));
+    configure(settings, what, 1);
+    send_frame(vs_stimulus::pair_frame(take_tag(), a, b), 3'b111);
+    wait_idle(2000, what);
+  endtask
+
+  // One pair a frame at T = S - 1, S and S + 1, then at each end of the Q window
+  task automatic test_window_edges();
+    config_t     settings;
+    neutral_t    a, b;
+    logic [19:0] k_pt;
+    pair_terms_t terms;
+    int          offset;
+
+    $display("BENCH %0.0f ns: pairs at the edge of S <= T", $realtime);
+    for (int index = 0; index < 36; index++) begin
+      offset = index % 3 - 1;
+      k_pt   = vs_stimulus::sum_edge_pair(offset, a, b);
+      if (k_pt == 0) begin
+        bench_error($sformatf("no pair found for T - S = %0d", offset));
+        continue;
+      end
+      settings      = set_open;
+      settings.k_pt = k_pt;
+      send_edge_pair(settings, a, b, offset >= 0, $sformatf("pair %0d at T - S = %0d", index, offset));
+    end
+
+    $display("BENCH %0.0f ns: pairs at the edges of the Q window", $realtime);
+    for (int index = 0; index < 16; index++) begin
+      if (!vs_stimulus::separation_edge_pair(a, b)) begin
+        bench_error("no pair found for the Q window");
+        continue;
+      end
+      terms    = pair_terms(a, b);
+      settings = set_open;
+      case (index % 4)
+        0: settings.q_min = 30'(terms.q);
+        1: settings.q_min = 30'(terms.q + 1);
+        2: settings.q_max = 30'(terms.q);
+        default: settings.q_max = 30'(terms.q - 1);
+      endcase
+      send_edge_pair(settings, a, b, index % 2 == 0, $sformatf("pair %0d at the Q window, Q %0d", index, terms.q));
+    end
+    check_counters("window edges");
   endtask
 
   task automatic test_queue();
+    logic [31:0] lost_before;
+
     configure(set_open, "queue");
 
     // Read held high from an empty queue through a burst
@@ -1044,7 +1149,59 @@ module vertex_selector_tb;
     send_frame(vs_stimulus::full_frame(take_tag(), 1), 3'b111);
     wait_idle(5000, "frame after the drain");
     check_counters("after the drain");
+
+    // Overflow in 24 frames in a row, first with random reads, then with the
+    // queue full. The other two flags follow a period of three frames, so both
+    // values of each flag reach each record of an eight-deep decision FIFO.
+    $display("BENCH %0.0f ns: overflow in 24 frames, random reads", $realtime);
+    u_merger.set_mode(READ_RANDOM);
+    for (int index = 0; index < 24; index++)
+      send_frame(overflow_frame(take_tag(), index % 3 != 1, index % 3 == 0), 3'b111);
+    wait_idle(20000, "overflow frames");
+    check_counters("overflow frames");
+
+    $display("BENCH %0.0f ns: overflow in 24 frames, queue full", $realtime);
+    u_merger.set_mode(READ_NEVER);
+    core_cycles(8);
+    u_sb.queue_model = 1;
+    u_sb.queue_space = QUEUE_ENTRIES;
+    lost_before      = u_sb.expected.lost;
+    for (int index = 0; index < 24; index++)
+      send_frame(overflow_frame(take_tag(), index % 3 != 1, index % 3 == 0), 3'b111);
+    wait_decided(10000, "overflow frames in a full queue");
+    u_sb.queue_model = 0;
+    core_cycles(50);
+    check_counters("overflow frames in a full queue");
+    $display("BENCH overflow frames lost %0d candidates", u_sb.expected.lost - lost_before);
+    if (u_sb.expected.lost - lost_before != 88 + 11 * 120)
+      bench_error($sformatf("overflow frames lost %0d candidates in the model, planned %0d",
+                            u_sb.expected.lost - lost_before, 88 + 11 * 120));
+
+    u_merger.set_mode(READ_RANDOM);
+    wait_idle(5000, "queue drain after the overflow frames");
+    u_merger.set_mode(READ_ALWAYS);
   endtask
+
+  // Frame of 20 neutral clusters, or 34 with the last two beyond the frame
+  // limit. Clusters that share one position give Q = 0 and S > 0, so no pair
+  // passes; small sums give S = 0, so every pair passes.
+  function automatic vs_stimulus overflow_frame(logic [7:0] tag, bit passing, bit over_long);
+    vs_stimulus frame;
+    int         energy;
+    int         reach;
+
+    frame = new(tag);
+    for (int index = 0; index < (over_long ? 34 : 20); index++)
+      if (passing) begin
+        energy = random_range(1, 361);
+        reach  = 361 / energy;
+        frame.add_cluster(index < 20 ? 0 : 1, random_range(-reach, reach), random_range(-reach, reach), energy,
+                          random_range(0, 255));
+      end
+      else
+        frame.add_cluster(index < 20 ? 0 : 1, 400, -400, random_range(300, 6000), random_range(0, 255));
+    return frame;
+  endfunction
 
   // Frame with chosen cluster and track counts, clusters far from tracks unless near is set
   function automatic vs_stimulus sized_frame(logic [7:0] tag, int half0_count, int half1_count, int track_count,
@@ -1065,6 +1222,7 @@ module vertex_selector_tb;
 
   task automatic test_errors();
     vs_stimulus frame;
+    vs_stimulus ahead[$];
     logic [7:0] tag;
 
     configure(set_a, "errors");
@@ -1114,6 +1272,35 @@ module vertex_selector_tb;
     send_frame(sized_frame(tag, 4, 4, 3, 40), 3'b111);
     send_frame(sized_frame(take_tag(), 4, 4, 3, 40), 3'b111);
     wait_idle(20000, "tag slips");
+
+    // Each stream runs 15 frames ahead, and its ring takes a 16th but not a 17th frame
+    for (int stream = 0; stream < 3; stream++) begin
+      $display("BENCH %0.0f ns: stream %0d runs ahead", $realtime, stream);
+      ahead.delete();
+      for (int index = 0; index < 17; index++) begin
+        ahead.push_back(sized_frame(take_tag(), random_range(1, 3), random_range(1, 3), random_range(1, 2), 40));
+        send_frame(ahead[index], 3'b001 << stream);
+        if (index == 15) begin
+          core_cycles(150);
+          if (stream_pending(stream) != 0)
+            bench_error($sformatf("stream %0d holds %0d words back before its ring is full", stream,
+                                  stream_pending(stream)));
+        end
+      end
+      core_cycles(150);
+      if (stream_pending(stream) != frame_words(ahead[16], stream))
+        bench_error($sformatf("stream %0d has %0d words waiting with a full ring, expected the %0d of the 17th frame",
+                              stream, stream_pending(stream), frame_words(ahead[16], stream)));
+      foreach (ahead[index])
+        send_frame(ahead[index], ~(3'b001 << stream));
+      wait_idle(20000, "streams ahead");
+    end
+
+    // Only the first word of a frame sets its tag
+    $display("BENCH %0.0f ns: later words with other tags", $realtime);
+    for (int index = 0; index < 8; index++)
+      send_frame(sized_frame(take_tag(), random_range(2, 8), random_range(2, 8), random_range(2, 6), 40), 3'b111, 1);
+    wait_idle(20000, "later words with other tags");
 
     // Tags that wrap
     $display("BENCH %0.0f ns: wrapping tags", $realtime);

@@ -56,6 +56,7 @@ module vs_scoreboard
   int           retired_index    = 0;
 
   counters_t    expected         = '0;
+  longint       spread[COUNTER_COUNT];
   bit           queue_model      = 0;
   int unsigned  queue_space      = 0;
 
@@ -83,6 +84,8 @@ module vs_scoreboard
       for (int tag = 0; tag < 256; tag++)
         close_cycle_of[stream][tag] = 0;
     epochs.push_back(CONFIG_RESET);
+    foreach (spread[index])
+      spread[index] = 0;
     verbose = $test$plusargs("verbose");
   end
 
@@ -128,6 +131,8 @@ module vs_scoreboard
     aligner.clear();
     recent_tags.delete();
     expected          = '0;
+    foreach (spread[index])
+      spread[index] = 0;
     queue_model       = 0;
     first_ready_cycle = -1;
     epoch_floor       = epochs.size() - 1;
@@ -290,15 +295,40 @@ module vs_scoreboard
   endfunction
 
   // Decision words
+
+  // Sets that give the same words can still give different counts, so count
+  // the least over the outcomes left and keep the spread to the most
   function automatic void count_outcome(vs_frame_item item);
     vs_outcome outcome;
-    outcome = item.outcomes[0];
-    expected.frames     += 1;
-    expected.pairs      += outcome.pairs;
-    expected.candidates += outcome.written();
-    expected.lost       += outcome.lost_count;
-    expected.overflow   += outcome.overflow_count;
-    expected.errors     += outcome.input_error ? 1 : 0;
+    longint    counts[COUNTER_COUNT];
+    longint    least[COUNTER_COUNT];
+    longint    most[COUNTER_COUNT];
+
+    foreach (item.outcomes[index]) begin
+      outcome   = item.outcomes[index];
+      counts[0] = 1;
+      counts[1] = 0;
+      counts[2] = outcome.pairs;
+      counts[3] = outcome.candidates.size();
+      counts[4] = outcome.lost_count;
+      counts[5] = outcome.overflow_count;
+      counts[6] = outcome.input_error ? 1 : 0;
+      foreach (counts[counter]) begin
+        if (index == 0 || counts[counter] < least[counter])
+          least[counter] = counts[counter];
+        if (index == 0 || counts[counter] > most[counter])
+          most[counter] = counts[counter];
+      end
+    end
+
+    expected.frames     += 32'(least[0]);
+    expected.pairs      += 32'(least[2]);
+    expected.candidates += 32'(least[3]);
+    expected.lost       += 32'(least[4]);
+    expected.overflow   += 32'(least[5]);
+    expected.errors     += 32'(least[6]);
+    foreach (spread[counter])
+      spread[counter] += most[counter] - least[counter];
   endfunction
 
   function automatic bit recent_tag(logic [4:0] tag5);
@@ -441,6 +471,10 @@ module vs_scoreboard
       5:       return expected.overflow;
       default: return expected.errors;
     endcase
+  endfunction
+
+  function automatic longint counter_spread(int index);
+    return spread[index];
   endfunction
 
   function automatic int skipped_after(int first_item);

@@ -97,4 +97,77 @@ class vs_stimulus;
     return frame;
   endfunction
 
+  // Frame of two neutral clusters, one on each half
+  static function vs_stimulus pair_frame(logic [7:0] frame_tag, neutral_t a, neutral_t b);
+    vs_stimulus frame;
+    frame = new(frame_tag);
+    frame.add_cluster(0, int'(position_value(b.x)), int'(position_value(b.y)), b.energy, random_range(0, 255));
+    frame.add_cluster(1, int'(position_value(a.x)), int'(position_value(a.y)), a.energy, random_range(0, 255));
+    return frame;
+  endfunction
+
+  // Place two clusters around a centre with random energies, or return 0 when
+  // one of them falls outside the position range
+  static function bit place_pair(int center_x, int center_y, int dx, int dy, output neutral_t a, output neutral_t b);
+    int x_a, y_a, x_b, y_b;
+    x_a = center_x + dx / 2;
+    y_a = center_y + dy / 2;
+    x_b = x_a - dx;
+    y_b = y_a - dy;
+    a.x = POSITION_WIDTH'(x_a);
+    a.y = POSITION_WIDTH'(y_a);
+    b.x = POSITION_WIDTH'(x_b);
+    b.y = POSITION_WIDTH'(y_b);
+    a.energy = ENERGY_WIDTH'(random_range(1000, 16383));
+    b.energy = ENERGY_WIDTH'(random_range(1000, 16383));
+    return clamp_position(x_a) == x_a && clamp_position(y_a) == y_a && clamp_position(x_b) == x_b &&
+           clamp_position(y_b) == y_b;
+  endfunction
+
+  // Draw a pair with |Sx| and |Sy| of at least 2^18 and Q below 2^18, so that
+  // one step of K_pt moves T by at most 4 and a single wrong bit of Sx, Sy or
+  // their squares moves S by at least one. Return the K_pt that gives
+  // T = S + offset, or 0 when no pair was found.
+  static function logic [19:0] sum_edge_pair(int offset, output neutral_t a, output neutral_t b);
+    pair_terms_t terms;
+    longint      target;
+    longint      k_pt;
+
+    for (int attempt = 0; attempt < 50000; attempt++) begin
+      if (!place_pair(random_range(-300, 300), random_range(-300, 300), random_range(-400, 400),
+                      random_range(-400, 400), a, b))
+        continue;
+      terms = pair_terms(a, b);
+      if (terms.sx > -(64'sd1 << 18) && terms.sx < (64'sd1 << 18))
+        continue;
+      if (terms.sy > -(64'sd1 << 18) && terms.sy < (64'sd1 << 18))
+        continue;
+      if (terms.q < (64'sd1 << 14) || terms.q >= (64'sd1 << 18))
+        continue;
+      target = terms.s + offset;
+      k_pt   = (target * 65536 + terms.q - 1) / terms.q;
+      if (k_pt > 0 && k_pt < (64'sd1 << K_PT_WIDTH) && threshold(20'(k_pt), terms.q) == target)
+        return 20'(k_pt);
+    end
+    return '0;
+  endfunction
+
+  // Draw a pair with D and P of at least 2^21, so that a single wrong bit of
+  // either moves Q, and with S far enough below T at the largest K_pt that
+  // only the Q window decides
+  static function bit separation_edge_pair(output neutral_t a, output neutral_t b);
+    pair_terms_t terms;
+
+    for (int attempt = 0; attempt < 50000; attempt++) begin
+      if (!place_pair(random_range(-100, 100), random_range(-100, 100), random_range(-2000, 2000),
+                      random_range(-2000, 2000), a, b))
+        continue;
+      terms = pair_terms(a, b);
+      if (terms.d >= (64'sd1 << 21) && terms.p >= (64'sd1 << 21) && terms.q < (64'sd1 << Q_WIDTH) - 1 &&
+          terms.q > 0 && terms.s < terms.q * 15)
+        return 1;
+    end
+    return 0;
+  endfunction
+
 endclass

@@ -199,12 +199,22 @@ package vs_tb_pkg;
     return root;
   endfunction
 
+  // Intermediate terms of one pair
+  typedef struct {
+    longint d;
+    longint p;
+    longint q;
+    longint sx;
+    longint sy;
+    longint s;
+  } pair_terms_t;
+
   // Every intermediate stays below 2^52, so signed 64-bit arithmetic is exact
   // and each right shift of a non-negative value is the floor.
-  function automatic lane_result_t evaluate_pair(neutral_t a, neutral_t b, config_t settings);
+  function automatic pair_terms_t pair_terms(neutral_t a, neutral_t b);
     longint x_a, y_a, e_a, x_b, y_b, e_b;
-    longint dx, dy, d, p, q, sx, sy, s, t, z2;
-    lane_result_t result;
+    longint dx, dy;
+    pair_terms_t terms;
 
     x_a = position_value(a.x);
     y_a = position_value(a.y);
@@ -213,20 +223,33 @@ package vs_tb_pkg;
     y_b = position_value(b.y);
     e_b = longint'({1'b0, b.energy});
 
-    dx = x_a - x_b;
-    dy = y_a - y_b;
-    d  = dx * dx + dy * dy;
-    p  = e_a * e_b;
-    q  = (d * p) >> 21;
-    sx = e_a * x_a + e_b * x_b;
-    sy = e_a * y_a + e_b * y_b;
-    s  = ((sx * sx) >> 19) + ((sy * sy) >> 19);
-    t  = (longint'({1'b0, settings.k_pt}) * q) >> 16;
-    z2 = (q * longint'({1'b0, K_M})) >> 16;
+    dx       = x_a - x_b;
+    dy       = y_a - y_b;
+    terms.d  = dx * dx + dy * dy;
+    terms.p  = e_a * e_b;
+    terms.q  = (terms.d * terms.p) >> 21;
+    terms.sx = e_a * x_a + e_b * x_b;
+    terms.sy = e_a * y_a + e_b * y_b;
+    terms.s  = ((terms.sx * terms.sx) >> 19) + ((terms.sy * terms.sy) >> 19);
+    return terms;
+  endfunction
 
-    result.q      = 30'(q);
+  function automatic longint threshold(logic [19:0] k_pt, longint q);
+    return (longint'({1'b0, k_pt}) * q) >> 16;
+  endfunction
+
+  function automatic lane_result_t evaluate_pair(neutral_t a, neutral_t b, config_t settings);
+    pair_terms_t  terms;
+    longint       z2;
+    lane_result_t result;
+
+    terms = pair_terms(a, b);
+    z2    = (terms.q * longint'({1'b0, K_M})) >> 16;
+
+    result.q      = 30'(terms.q);
     result.vertex = 15'(floor_sqrt(z2));
-    result.pass   = (q >= longint'({1'b0, settings.q_min})) && (q <= longint'({1'b0, settings.q_max})) && (s <= t);
+    result.pass   = (terms.q >= longint'({1'b0, settings.q_min})) && (terms.q <= longint'({1'b0, settings.q_max})) &&
+                    (terms.s <= threshold(settings.k_pt, terms.q));
     return result;
   endfunction
 
