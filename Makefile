@@ -257,3 +257,5 @@ check-xprop: $(STITCHED_NETLIST)
 	status=$${PIPESTATUS[0]}; \
 	echo "check-xprop $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+include signoff.mk
