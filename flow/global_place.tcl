@@ -1,6 +1,74 @@
 # Global placement
 
-global_placement -timing_driven -density $place_density
+# Keep the queue and decision logic in the channel between the banks
+# Placed freely, it gathers north of bank 1 beside the end of the lane, and its nets to the bank pins
+# and merger ports then crowd the strip between bank 1 and the die edge. The group holds the cells of
+# both units and the logic in front of them and of the bank inputs, up to the next register. The
+# region is dropped after global placement, because the detailed placer keeps every cell outside a
+# group out of its region, the hold and port buffers of the channel too.
+
+# Registers, latches and clock gates
+proc sequential {inst} {
+    regexp {^sg13g2_(s?df|s?lgcp|dl[hl])} [[$inst getMaster] getName]
+}
+
+# Add the logic in front of a pin, up to the registers and SRAMs
+proc add_fanin {group iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [sequential $inst]} continue
+        $group addInst $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                add_fanin $group $input
+            }
+        }
+    }
+}
+
+# Region over the channel, between the bank keep-outs
+lassign [instances_of $queue_master] bank0 bank1
+set region [odb::dbRegion_create $block queue_channel]
+odb::dbBox_create $region [[$bank1 getBBox] xMin] [expr {[[$bank0 getBBox] yMax] + [dbu $macro_halo]}] \
+    [$core xMax] [expr {[[$bank1 getBBox] yMin] - [dbu $macro_halo]}]
+set group [odb::dbGroup_create $region queue_channel]
+
+# Collect both units, then the logic in front of their inputs
+set heads {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    foreach pattern $queue_region_patterns {
+        if {[string match $pattern $name]} {
+            lappend heads $inst
+            if {![[$inst getMaster] isBlock]} {
+                $group addInst $inst
+            }
+            break
+        }
+    }
+}
+foreach inst $heads {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK GATE A_CLK RESET_B SCE SCD}} {
+            add_fanin $group $iterm
+        }
+    }
+}
+puts "Placement: [llength [$group getInsts]] queue and decision cells kept in the channel between the banks"
+
+# Let the placer spread cells where routes crowd
+# Without it, the lane logic near stage 3 overflows by up to 20 tracks beside a TopMetal1 strap.
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Free the channel again
+foreach inst [$group getInsts] {
+    $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 set moved 0
 foreach inst [$block getInsts] {

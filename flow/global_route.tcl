@@ -47,6 +47,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Remove the report of an earlier route, since the router writes none when there is no overflow
+file delete $report_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
@@ -58,20 +60,25 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+file delete $report_dir/congestion.rpt
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repair
 
 # Stop before detailed routing on overflow, or unless setup is nearly met
 set overflow 0
-set handle [open $report_dir/congestion.rpt]
-while {[gets $handle line] >= 0} {
-    if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
-        incr overflow $tracks
+if {[file exists $report_dir/congestion.rpt]} {
+    set handle [open $report_dir/congestion.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
     }
+    close $handle
+    puts "Global route: overflow of $overflow tracks, see $report_dir/congestion.rpt"
+} else {
+    puts "Global route: overflow of 0 tracks, the router wrote no congestion report"
 }
-close $handle
-puts "Global route: overflow of $overflow tracks, see $report_dir/congestion.rpt"
 if {$overflow > $route_overflow_limit} {
     error "global route overflows by $overflow tracks, more than $route_overflow_limit"
 }

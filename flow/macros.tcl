@@ -61,9 +61,14 @@ place_sram $arm1 $x [snap_y [expr {$cy1 - $track_height}]] R0
 # Queue banks in the south-east corner, one above the other, pins facing the merger channel between them
 lassign $queue_srams bank0 bank1
 lassign [sram_size $bank0] queue_width queue_height
-set x [snap_x [expr {$cx1 - $queue_width}]]
+set x [snap_x [expr {$cx1 - $queue_width - $queue_route_channel}]]
 place_sram $bank0 $x $cy0 MX
 place_sram $bank1 $x [snap_y [expr {$cy0 + $queue_height + $queue_channel + $row_height}]] R0
+
+# Keep the strip east of bank 1 free of cells for the nets from the end of the lane into the channel
+set box [$bank1 getBBox]
+odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - [dbu $macro_halo]}] [$core xMax] \
+    [expr {[$box yMax] + [dbu $macro_halo]}]
 
 # Put a hard keep-out ring around each SRAM, and a soft strip along its pin edge that the placer
 # leaves to the hold buffers of the SRAM inputs
@@ -81,10 +86,11 @@ foreach inst [concat $cluster_srams $track_srams $queue_srams] {
     lassign [clip_box [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
         [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]] bx0 by0 bx1 by1
     odb::dbBlockage_create $block [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]
+    set depth [expr {$inst in $queue_srams ? $queue_pin_channel : $pin_channel}]
     if {[$inst getOrient] eq "R0"} {
-        set strip [clip_box $x0 [expr {$by0 - $pin_channel}] $x1 $by0]
+        set strip [clip_box $x0 [expr {$by0 - $depth}] $x1 $by0]
     } else {
-        set strip [clip_box $x0 $by1 $x1 [expr {$by1 + $pin_channel}]]
+        set strip [clip_box $x0 $by1 $x1 [expr {$by1 + $depth}]]
     }
     lassign $strip sx0 sy0 sx1 sy1
     set soft [odb::dbBlockage_create $block [dbu $sx0] [dbu $sy0] [dbu $sx1] [dbu $sy1]]

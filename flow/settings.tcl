@@ -70,10 +70,11 @@ set pin_channel 30.0
 # Space between SRAMs that stand side by side, and between the two queue banks
 set macro_spacing 40.0
 set queue_channel 100.0
-# The queue banks need about 80 hold buffers each, so their soft strips are shallower and leave the
-# channel between them to the queue logic
+# The hold buffers of both queue banks take about 5000 um2, so their soft strips are shallower and
+# leave the channel between the banks to the queue and decision logic
 set queue_pin_channel 10.0
-# Routing strip between the queue banks and the core edge
+# About 80 nets run from the east end of the lane round bank 1 into the channel. The strip between
+# the banks and the core edge, with the core margin, gives them about 85 vertical tracks.
 set queue_route_channel 24.0
 # Cells kept in that channel at global placement, with the logic in front of them
 set queue_region_patterns {u_queue.* u_decision.*}

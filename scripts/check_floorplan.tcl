@@ -154,8 +154,8 @@ check_macro cluster_half0 $half0 R0 south {[near $h0x0 $cx0] && $cy1 - $h0y1 < $
 check_macro cluster_half1 $half1 MX north {[near $h1x0 $cx0] && [near $h1y0 $cy0]}
 check_macro track_arm0 $arm0 R0 south {$a0x0 >= $h0x1 && $cy1 - $a0y1 < $row_height}
 check_macro track_arm1 $arm1 R0 south {$a1x0 >= $a0x1 && $cy1 - $a1y1 < $row_height}
-check_macro queue_bank0 $bank0 MX north {$cx1 - $b0x1 < $site_width && [near $b0y0 $cy0]}
-check_macro queue_bank1 $bank1 R0 south {$cx1 - $b1x1 < $site_width && abs($b1y0 - $b0y1 - $queue_channel) <= $row_height}
+check_macro queue_bank0 $bank0 MX north {abs($cx1 - $b0x1 - $queue_route_channel) < $site_width && [near $b0y0 $cy0]}
+check_macro queue_bank1 $bank1 R0 south {abs($cx1 - $b1x1 - $queue_route_channel) < $site_width && abs($b1y0 - $b0y1 - $queue_channel) <= $row_height}
 
 # Hard keep-out over each SRAM and its halo, with no cell inside
 set hard {}
@@ -193,6 +193,18 @@ foreach inst [concat $cluster $track $queue] {
     result halo_[plain_name $inst] [expr {$covered && !$inside}] \
         [format "%.1f um keep-out %s, %d cells inside" $macro_halo [expr {$covered ? "present" : "missing"}] $inside]
 }
+
+# Routing strip east of bank 1, with no cell inside
+set strip_y0 [expr {$b1y0 - $macro_halo}]
+set strip_y1 [expr {$b1y1 + $macro_halo}]
+set inside 0
+foreach box $cells {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $b1x1 + 0.01 && $y0 < $strip_y1 - 0.01 && $y1 > $strip_y0 + 0.01} {
+        incr inside
+    }
+}
+result queue_route_channel [expr {!$inside}] [format "%.2f um east of bank 1, %d cells inside" [expr {$cx1 - $b1x1}] $inside]
 
 # Pin sides
 proc pin_place {bterm} {
