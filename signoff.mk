@@ -4,6 +4,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG  = signoff/$(TOP).toml
 SIGNOFF_OUT     = build/signoff
 PYTHON         ?= python3
+SIGNOFF_FLAGS  ?=
 
 .PHONY: ci model-test signoff-checks signoff-early signoff own-checks
 
@@ -31,4 +32,4 @@ own-checks: check-scan check-xprop check-bitslice check-floorplan
 # Build everything and run the whole sign-off
 signoff: ci-flow layout own-checks
 	@echo "== sign-off"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)

@@ -6,7 +6,7 @@ patience = 3
 
 [files]
 synth = "build/vertex_selector/synth/vertex_selector.v"
-def = "build/vertex_selector/place/vertex_selector.def"
+def = "build/vertex_selector/final/vertex_selector.def"
 gds = "build/vertex_selector/final/vertex_selector.gds"
 
 # Modes
