@@ -1,6 +1,6 @@
 # Team tools
 
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis
 SYNTHESIS      ?= gatesyn
