@@ -43,8 +43,12 @@ that uses it. Ingest, the veto and the pair generator sit in the west between
 the two cluster SRAMs. The track file sits under the track SRAMs. The solver
 lane runs west to east across the centre, with its pipeline registers placed
 by script in bit-sliced columns, one column a stage and one row a bit. The
-queue logic and the merger ports share the channel between the two queue
-banks.
+queue logic, the decision unit and the merger ports share the channel between
+the two queue banks. Their cells, and the logic in front of their inputs, are
+held in the channel by a placement group during global placement. The queue
+banks stand 24 um in from the east edge, and that strip is kept free of cells,
+so that the candidate word and the nets that go around bank 1 have routing
+tracks into the channel.
 
 Pins
 ----
