@@ -48,7 +48,7 @@
     {
       "port": "fabric_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
