@@ -87,3 +87,8 @@ min = 1000
 [[goal]]
 figure = "bench_decision_latency"
 max = 200
+
+# Outline at RTL freeze: 53% starting utilization, 1.6:1, die 2001.12 x 1260.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 2521412
