@@ -25,14 +25,14 @@ export BUILD_DIR PDK_ROOT SIGNOFF_SDC_DIR THREADS SYNTHESIS EQUIVALENCE ROUTE_OV
 export RTL_FILES := $(RTL_FILES)
 
 .PHONY: all synth floorplan place equiv check-floorplan picture ci-flow clean FORCE \
-	cts route eco final final-picture views check-bitslice ir-drop layout
+	cts route eco final final-picture views check-bitslice layout feed-points check-feed-points
 .DELETE_ON_ERROR:
 
 all: ci-flow
 
 ci-flow: synth floorplan place equiv check-floorplan
 
-layout: final final-picture views check-bitslice ir-drop
+layout: final final-picture views check-bitslice
 
 SYNTH_NETLIST = $(BUILD_DIR)/synth/$(TOP).v
 FLOORPLAN_DEF = $(BUILD_DIR)/floorplan/$(TOP).def
@@ -53,7 +53,6 @@ VIEWS_DIR     = $(BUILD_DIR)/views
 VIEW_LIBS     = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_LAYOUT   = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
 	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
-IR_LOG        = $(REPORTS)/ir_drop.log
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -66,7 +65,6 @@ eco: $(FINAL_ODB)
 final: $(FINAL_GDS)
 final-picture: $(FINAL_PICTURE)
 views: $(VIEW_LIBS) $(VIEW_LAYOUT)
-ir-drop: $(IR_LOG)
 
 # Stamps hold the hashes of a stage's inputs and change only with their content, so that dates never
 # trigger a stage and a fresh checkout over an old build redoes only what changed
@@ -95,7 +93,6 @@ GDS_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/final_picture.tcl
 VIEWS_INPUTS = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/settings.tcl flow/views.tcl \
 	flow/views_layout.tcl
-IR_INPUTS = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/settings.tcl scripts/check_ir_drop.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS) --version))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR) -version))
@@ -108,7 +105,6 @@ $(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR) -version))
 $(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v))
 $(eval $(call stamp,final_picture,$(FINAL_PICTURE_INPUTS),$(OPENROAD) -version))
 $(eval $(call stamp,views,$(VIEWS_INPUTS),$(PNR) -version))
-$(eval $(call stamp,ir_drop,$(IR_INPUTS),$(PNR) -version))
 
 # Synthesis
 $(SYNTH_NETLIST): $(BUILD_DIR)/stamps/synth.hash
@@ -212,18 +208,26 @@ $(VIEW_LAYOUT) &: $(BUILD_DIR)/stamps/views.hash
 	@$(PNR_RUN) flow/views_layout.tcl > $(REPORTS)/views_layout.log 2>&1 || { tail -20 $(REPORTS)/views_layout.log; exit 1; }
 	@grep -E '^Views' $(REPORTS)/views_layout.log
 
-# Static IR drop at the typical corner
-$(IR_LOG): $(BUILD_DIR)/stamps/ir_drop.hash
-	@echo "== IR drop"
-	@$(PNR_RUN) scripts/check_ir_drop.tcl > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
-	@mv $@.run $@
-	@grep -E '^(IR drop|PASS|FAIL)' $@
-
 # Lane registers at their sites after routing, checked on every run
 check-bitslice: $(FINAL_DEF)
 	@echo "== bit-slice check"
 	@$(OPENROAD) -no_init -no_splash -exit scripts/check_bitslice.tcl 2>&1 | tee $(REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; \
 	exit $${PIPESTATUS[0]}
+
+# Feed points of the supply nets for the sign-off configuration, from the floorplan settings
+FEED_POINTS = signoff/$(TOP).feeds.toml
+
+feed-points:
+	$(PYTHON) scripts/feed_points.py flow/settings.tcl $(FEED_POINTS)
+
+# Check that the committed feed points follow the settings
+check-feed-points:
+	@echo "== feed points"
+	@mkdir -p $(BUILD_DIR)
+	@$(PYTHON) scripts/feed_points.py flow/settings.tcl $(BUILD_DIR)/feeds.toml
+	@diff -u $(FEED_POINTS) $(BUILD_DIR)/feeds.toml > /dev/null || \
+		{ echo "FAIL $(FEED_POINTS) differs from the settings: run make feed-points"; exit 1; }
+	@echo "PASS $(FEED_POINTS) follows the settings"
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -9,7 +9,7 @@ SIGNOFF_FLAGS  ?=
 .PHONY: ci model-test signoff-checks signoff-early signoff own-checks
 
 # Run what CI runs
-ci: model-test signoff-checks ci-flow check-scan check-xprop signoff-early
+ci: model-test check-feed-points signoff-checks ci-flow check-scan check-xprop signoff-early
 
 # Check the reference model
 model-test:

@@ -1,6 +1,6 @@
 # Vertex selector sign-off configuration
 
-include = "signoff/vertex_selector.limits.toml"
+include = ["signoff/vertex_selector.limits.toml", "signoff/vertex_selector.feeds.toml"]
 design = "design.json"
 patience = 3
 
