@@ -6,10 +6,10 @@ SIGNOFF_OUT     = build/signoff
 PYTHON         ?= python3
 SIGNOFF_FLAGS  ?=
 
-.PHONY: ci model-test signoff-checks signoff-early signoff own-checks
+.PHONY: ci model-test signoff-checks signoff-early signoff own-checks lane-latency
 
 # Run what CI runs
-ci: model-test check-feed-points signoff-checks ci-flow check-scan check-xprop signoff-early
+ci: model-test check-feed-points signoff-checks lane-latency ci-flow check-scan check-xprop signoff-early
 
 # Check the reference model
 model-test:
@@ -25,6 +25,23 @@ signoff-checks:
 signoff-early: $(PLACE_DEF)
 	@echo "== early sign-off of the placed design"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
+
+# Measure the lane's pair-to-candidate latency in the sustained-frame and queue runs
+# The sign-off bench runs without the checker that this needs, so the simulator runs them here.
+LANE_LATENCY_RUNS = workload queue
+
+lane-latency:
+	@echo "== lane latency"
+	@mkdir -p $(REPORTS)
+	@for test in $(LANE_LATENCY_RUNS); do \
+		$(SIMULATE) tb/bench.f vertex_selector_tb +test=$$test > $(REPORTS)/lane_latency_$$test.log 2>&1; \
+		status=$$?; \
+		grep -h 'BENCH lane latency:' $(REPORTS)/lane_latency_$$test.log | sed "s/^/$$test: /"; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(REPORTS)/lane_latency_$$test.log \
+			|| ! grep -q 'BENCH lane latency:' $(REPORTS)/lane_latency_$$test.log; then \
+			tail -5 $(REPORTS)/lane_latency_$$test.log; exit 1; \
+		fi; \
+	done
 
 # Run the project's own checks on the routed design
 own-checks: check-scan check-xprop check-bitslice check-floorplan

@@ -332,10 +332,15 @@ Last input word to frame closed in the ring           2
 Track file load (16 tracks from one arm)              18
 First neutral entry (16 matched clusters read first)  20
 120 pairs issued, one a cycle                         121
-Lane, pair issue to candidate write (at most 20)      11
+Pair generator output registers                       2
+Lane, pair issue to candidate write (at most 20)      9
 Decision word at the port                             2
 Total (at most 200)                                   174
 ====================================================  ==========
+
+A pair is issued in the cycle in which the pair generator presents it to the
+lane, so the lane's figure counts from there to the write into the candidate
+queue.
 
 With full frames offered back to back, one lane evaluates 1000 pairs in every
 1000 cycles over whole frames after the first two.

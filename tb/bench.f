@@ -30,6 +30,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 tb/vs_tb_pkg.sv
+tb/vs_lane_latency.sv
 tb/vs_stream_driver.sv
 tb/vs_merger_driver.sv
 tb/vs_ahb_master.sv

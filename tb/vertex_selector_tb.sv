@@ -1474,7 +1474,24 @@ module vertex_selector_tb;
 
   // Sequence
 
+  // Report the lane latency if a checker is bound
+  function automatic void report_lane_latency();
+    if (lane_checkers == 0) begin
+      $display("BENCH lane latency not measured, no checker bound into the solver lane");
+      return;
+    end
+    if (lane_writes == 0) begin
+      $display("BENCH lane latency: no candidate written");
+      if (test_name inside {"workload", "queue"})
+        bench_error("no candidate reached the lane latency check");
+      return;
+    end
+    $display("BENCH lane latency: worst %0d cycles, least %0d cycles over %0d candidates, %0d pairs without one",
+             lane_worst, lane_least, lane_writes, lane_rejected);
+  endfunction
+
   task automatic finish_run();
+    report_lane_latency();
     if (error_count == 0) begin
       $display("BENCH %s done at %0.0f ns, %0d candidates and %0d decisions checked", test_name, $realtime,
                u_sb.candidate_total, u_sb.decision_total);

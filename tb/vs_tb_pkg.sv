@@ -43,6 +43,21 @@ package vs_tb_pkg;
       $display("ERROR further errors are counted but not printed");
   endfunction
 
+  // Lane latency, kept by the checkers bound into the solver lanes
+  int unsigned lane_checkers = 0;
+  int unsigned lane_writes   = 0;
+  int unsigned lane_rejected = 0;
+  longint      lane_worst    = 0;
+  longint      lane_least    = 0;
+
+  function automatic void note_lane_latency(longint latency);
+    if (lane_writes == 0 || latency > lane_worst)
+      lane_worst = latency;
+    if (lane_writes == 0 || latency < lane_least)
+      lane_least = latency;
+    lane_writes++;
+  endfunction
+
   // Pseudo-random numbers
   // The bench draws from its own generators so that a run repeats exactly in
   // every simulator and is not disturbed by a reseeded $urandom. Each process
