@@ -17,10 +17,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# Shift holds test_mode and scan_en high, so the flops take their scan inputs, every clock gate is open
-# and core_rst_n reaches the core flops directly
+# Test mode lets core_rst_n reach the core flops directly. scan_en is left free, so that its tree to
+# the scan flops and the clock gates is timed for the tester's switch between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -40,6 +39,19 @@ set_input_delay {*}$core -max 20.0 $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
 set_output_delay {*}$core -max 20.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
+
+# Scan enable, on both clocks
+# The tester switches between shift and capture with the same half period as the scan data
+set_input_delay {*}$core -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
+# Against the other clock's registers, scan_en is bound by one shift period and not by the crossing
+# bound below, because the tester holds it for the whole period
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] \
+    -to [get_clocks fabric_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] \
+    -to [get_clocks core_clk]
 
 # Scan chain 7 on the fabric clock
 set_input_delay {*}$fabric -max 20.0 [get_ports {scan_in[7]}]

@@ -21,10 +21,14 @@ Port               Dir  Width  Description
 ``fabric_clk``     in   1      Fabric clock (AHB HCLK), 20 ns in ``func``, 40 ns in ``shift``
 ``fabric_rst_n``   in   1      Fabric reset (AHB HRESETn), active low, released synchronously to ``fabric_clk``
 ``test_mode``      in   1      1 in every test mode, 0 in ``func``
-``scan_en``        in   1      Scan shift enable
+``scan_en``        in   1      Scan enable, 1 to shift the chains, 0 to capture
 ``scan_in[7:0]``   in   8      Scan chain inputs, chains 0 to 6 on ``core_clk``, chain 7 on ``fabric_clk``
 ``scan_out[7:0]``  out  8      Scan chain outputs
 =================  ===  =====  ================================================================================
+
+In ``shift`` the tester takes 20 ns of the 40 ns period outside the block on
+``scan_in``, ``scan_out`` and ``scan_en``, against ``core_clk`` and
+``fabric_clk`` alike for ``scan_en``.
 
 Cluster streams (west edge), one per calorimeter half, ``h`` = 0 or 1, on
 ``core_clk``:

@@ -69,8 +69,9 @@ values and sends that set to the core as one complete transfer, which the core
 applies at its next frame start. Frames in progress are not disturbed. The
 fabric copy of the counters reads 0 until the next renewal.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
-``scan_en`` are 1 and both clocks run at 40 ns (25 MHz). Scan is full scan
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1 and
+both clocks run at 40 ns (25 MHz). ``scan_en`` is 1 while the chains shift and
+0 for the capture cycle. Scan is full scan
 with eight chains, chains 0 to 6 on ``core_clk`` and chain 7 on
 ``fabric_clk``, so no chain changes clock. With ``test_mode`` at 1 the core
 reset synchronizer passes ``core_rst_n`` directly, and every clock gate is
@@ -78,6 +79,9 @@ enabled by ``scan_en``. SRAM enables are held off while ``scan_en`` is 1.
 
 The scan ports have their own budgets. In ``shift`` the neighbours use half
 of the 40 ns period outside the block, 20 ns, on ``scan_in`` and ``scan_out``.
+The tester switches ``scan_en`` with the same 20 ns against both clocks, so
+its tree to the scan flops and clock gates is timed for the change from shift
+to capture and back.
 In ``func`` they carry no traffic but are still timed, at half of their
 chain's clock period (4.16 ns on ``core_clk`` for chains 0 to 6, 10 ns on
 ``fabric_clk`` for chain 7). ``fabric_rst_n`` takes the AHB budget of 10 ns.

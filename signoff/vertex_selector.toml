@@ -67,6 +67,11 @@ modes = ["func"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
@@ -117,6 +122,12 @@ scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_ahb_regs.copies", "u_ahb_regs.hrdata"]
 reason = "the counter snapshot is held stable while the request is outstanding and captured on the synchronized request edge, also straight into a read in that cycle"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n"]
+reason = "with test_mode at 1 the reset synchronizer passes core_rst_n straight to the core registers, and the tester holds it high through shift and capture"
 
 [[crossing]]
 scheme = "reset"
