@@ -55,6 +55,14 @@ set site_width 0.48
 set row_height 3.78
 set target_utilization 53.0
 
+# Wire estimates before routing, resistance in kohm/um and capacitance in pF/um
+# These are the extracted figures of the routed block at the typical corner, divided by the routed
+# length of its nets, vias included. The Metal3 and Metal4 figures of the technology LEF had given the
+# clock nets a quarter of their resistance, so the tree came out balanced for wires that were too fast,
+# and the long branches to the queue were 0.3 ns late after routing.
+set wire_rc_signal {2.37e-3 1.50e-4}
+set wire_rc_clock {1.98e-3 1.30e-4}
+
 # Routing layers and tracks
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal1

@@ -14,10 +14,11 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 
-# Wire estimates from the layers that carry most signal and clock wiring
+# Wire estimates per micron of routed wire
 proc set_wire_estimates {} {
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal4
+    global wire_rc_signal wire_rc_clock
+    set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+    set_wire_rc -clock -resistance [lindex $wire_rc_clock 0] -capacitance [lindex $wire_rc_clock 1]
 }
 
 # Functional constraints as the flow uses them
