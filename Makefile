@@ -21,11 +21,11 @@ $(shell if [ -L build ]; then mkdir -p "$$(readlink build)"; fi)
 # A trial may let detailed routing start despite some overflow of the global routes
 ROUTE_OVERFLOW_LIMIT ?= 0
 
-export BUILD_DIR PDK_ROOT SIGNOFF_SDC_DIR THREADS SYNTHESIS EQUIVALENCE ROUTE_OVERFLOW_LIMIT
+export BUILD_DIR PDK_ROOT SIGNOFF_SDC_DIR THREADS SYNTHESIS EQUIVALENCE ROUTE_OVERFLOW_LIMIT PLACE_SEED
 export RTL_FILES := $(RTL_FILES)
 
 .PHONY: all synth floorplan place equiv check-floorplan picture ci-flow clean FORCE \
-	cts route eco final final-picture views check-bitslice layout feed-points check-feed-points
+	cts groute route eco final final-picture views check-bitslice layout feed-points check-feed-points
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -41,6 +41,7 @@ PLACE_NETLIST = $(BUILD_DIR)/place/$(TOP).v
 EQUIV_LOG     = $(REPORTS)/equiv.log
 PICTURE       = $(BUILD_DIR)/place/$(TOP).png
 CTS_DEF       = $(BUILD_DIR)/cts/$(TOP).def
+GROUTE_ODB    = $(BUILD_DIR)/groute/$(TOP).odb
 ROUTE_ODB     = $(BUILD_DIR)/route/$(TOP).odb
 FINAL_DIR     = $(BUILD_DIR)/final
 FINAL_ODB     = $(FINAL_DIR)/$(TOP).odb
@@ -60,6 +61,7 @@ place: $(PLACE_DEF)
 equiv: $(EQUIV_LOG)
 picture: $(PICTURE)
 cts: $(CTS_DEF)
+groute: $(GROUTE_ODB)
 route: $(ROUTE_ODB)
 eco: $(FINAL_ODB)
 final: $(FINAL_GDS)
@@ -81,13 +83,14 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/$(TOP).func.sdc $(SETTINGS) \
 	flow/stages.tcl
 PLACE_INPUTS = $(FLOORPLAN_DEF) constraints/$(TOP).func.sdc $(SETTINGS) \
 	flow/run_place.tcl flow/bitslice.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl \
-	flow/checks.tcl
+	flow/checks.tcl flow/stages.tcl $(wildcard $(PNR_HOOKS)/global_place.tcl)
 EQUIV_INPUTS = $(PLACE_NETLIST) $(RTL_FILES) tools/equiv.sh tools/tools.mk flow/settings.tcl
 PICTURE_INPUTS = $(PLACE_DEF) flow/settings.tcl flow/picture.tcl
 LATE_INPUTS = constraints/$(TOP).func.sdc $(SETTINGS) flow/stages.tcl
 CTS_INPUTS = $(PLACE_DEF) $(LATE_INPUTS) flow/run_cts.tcl flow/cts.tcl flow/cts_repair.tcl \
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
-ROUTE_INPUTS = $(CTS_DEF) $(LATE_INPUTS) flow/run_route.tcl flow/global_route.tcl flow/detail_route.tcl
+GROUTE_INPUTS = $(CTS_DEF) $(LATE_INPUTS) flow/run_global_route.tcl flow/global_route.tcl
+ROUTE_INPUTS = $(GROUTE_ODB) $(LATE_INPUTS) flow/run_route.tcl flow/detail_route.tcl
 ECO_INPUTS = $(ROUTE_ODB) $(LATE_INPUTS) flow/run_eco.tcl flow/eco.tcl
 GDS_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/final_picture.tcl
@@ -96,10 +99,11 @@ VIEWS_INPUTS = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/setti
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS) --version))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR) -version))
-$(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR) -version))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR) -version; echo PLACE_SEED=$(PLACE_SEED)))
 $(eval $(call stamp,equiv,$(EQUIV_INPUTS),$(EQUIVALENCE) --version))
 $(eval $(call stamp,picture,$(PICTURE_INPUTS),$(OPENROAD) -version))
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR) -version))
+$(eval $(call stamp,groute,$(GROUTE_INPUTS),$(PNR) -version; echo ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(PNR) -version))
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR) -version))
 $(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v))
@@ -164,13 +168,22 @@ $(CTS_DEF): $(BUILD_DIR)/stamps/cts.hash
 	@grep -E '^(Clock tree|Timing|Saved)' $(REPORTS)/cts.log || true
 	@cat $(REPORTS)/cts.time
 
-# Global routing, antenna repair, fill and detailed routing
+# Global routing, repair on the global routes and antenna repair
+$(GROUTE_ODB): $(BUILD_DIR)/stamps/groute.hash
+	@echo "== global routing"
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/run_global_route.tcl > $(REPORTS)/groute.log 2>&1 || { tail -30 $(REPORTS)/groute.log; exit 1; }; \
+	echo "groute $$(( $$(date +%s) - start )) s" > $(REPORTS)/groute.time
+	@grep -E '^(Antenna|Global route|Timing|Saved)' $(REPORTS)/groute.log || true
+	@cat $(REPORTS)/groute.time
+
+# Fill and detailed routing
 $(ROUTE_ODB): $(BUILD_DIR)/stamps/route.hash
-	@echo "== routing"
+	@echo "== detailed routing"
 	@start=$$(date +%s); \
 	$(PNR_RUN) flow/run_route.tcl > $(REPORTS)/route.log 2>&1 || { tail -30 $(REPORTS)/route.log; exit 1; }; \
 	echo "route $$(( $$(date +%s) - start )) s" > $(REPORTS)/route.time
-	@grep -E '^(Antenna|Global route|Timing|Routing|Saved)' $(REPORTS)/route.log || true
+	@grep -E '^(Antenna|Timing|Routing|Saved)' $(REPORTS)/route.log || true
 	@cat $(REPORTS)/route.time
 
 # Repair on extracted parasitics, final database, layout, netlist and parasitics
@@ -213,6 +226,27 @@ check-bitslice: $(FINAL_DEF)
 	@echo "== bit-slice check"
 	@$(OPENROAD) -no_init -no_splash -exit scripts/check_bitslice.tcl 2>&1 | tee $(REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; \
 	exit $${PIPESTATUS[0]}
+
+# Global routing of other placements, each from its own placer seed in a folder of its own
+# Run them side by side with make -j and fewer threads, for example make -j 3 route-margin THREADS=4.
+SEEDS ?= 1 2 3 4
+SEED_DIR = build/seeds
+
+.PHONY: route-margin
+route-margin: $(addprefix route-margin-,$(SEEDS))
+	@echo "== global routing by seed"
+	@failed=0; \
+	for seed in $(SEEDS); do \
+		log=$(SEED_DIR)/$$seed/$(TOP)/reports/groute.log; \
+		overflow=$$(grep -hoE 'overflow of [0-9]+ tracks' $$log | tail -1); \
+		timing=$$(grep -h '^Timing global_route_repair' $$log | sed 's/^Timing global_route_repair: //'); \
+		echo "seed $$seed: $${overflow:-no overflow figure}, $${timing:-no timing}"; \
+		if [ ! -f $(SEED_DIR)/$$seed/$(TOP)/groute/$(TOP).odb ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+route-margin-%:
+	@$(MAKE) --no-print-directory groute BUILD_DIR=$(SEED_DIR)/$*/$(TOP) PLACE_SEED=$* > /dev/null 2>&1 || true
 
 # Feed points of the supply nets for the sign-off configuration, from the floorplan settings
 FEED_POINTS = signoff/$(TOP).feeds.toml

@@ -45,6 +45,42 @@ foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [li
     lappend row_orients [$row getOrient]
 }
 
+# Spans of the TopMetal1 straps, with the room that their via stacks take beside them
+set strap_spans {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+            lappend strap_spans [list [expr {[microns [$wire xMin]] - $strap_clearance}] \
+                [expr {[microns [$wire xMax]] + $strap_clearance}]]
+        }
+    }
+}
+
+# Move a column of this width to the nearest place clear of the straps
+# A register column under a strap has its pins below the via stacks, where Metal2 and Metal4 have
+# few free tracks, and its fan-in and fan-out then crowd the routing cells beside it.
+proc clear_of_straps {x width} {
+    global strap_spans site_width
+    for {set step 0} {$step < 100} {incr step} {
+        foreach shift [list [expr {$step * $site_width}] [expr {-$step * $site_width}]] {
+            set x0 [expr {$x + $shift}]
+            set clear 1
+            foreach span $strap_spans {
+                lassign $span left right
+                if {$x0 < $right && $left < $x0 + $width} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $x0
+            }
+        }
+    }
+    error "no place clear of the TopMetal1 straps near x = $x"
+}
+
 # One band of rows for each lane, one column for each stage, one row for each bit from the top down
 set lanes [lsort -integer [dict keys $lane_registers]]
 set first_row [expr {int(ceil(($region_y0 - $cy0) / $row_height))}]
@@ -61,7 +97,8 @@ foreach lane $lanes {
     set column 0
     foreach stage $stages {
         set bits [lsort -dictionary -index 1 [lsearch -all -inline -index 0 $registers $stage]]
-        set x [expr {$region_x0 + $column * $column_pitch}]
+        set column_width [tcl::mathfunc::max {*}[lmap bit $bits { microns [[[lindex $bit 2] getMaster] getWidth] }]]
+        set x [clear_of_straps [expr {$region_x0 + $column * $column_pitch}] $column_width]
         set row $top_row
         foreach bit $bits {
             set inst [lindex $bit 2]

@@ -59,9 +59,45 @@ foreach inst $heads {
 }
 puts "Placement: [llength [$group getInsts]] queue and decision cells kept in the channel between the banks"
 
+# Spread the lane's multiplier
+# The product registers and the multiplier's inputs stand in the same rows of their two columns, so
+# the partial-product tree packs into a band about 100 um high between them, and global routing
+# overflowed there on some placements. A free site on each side of its cells spreads the tree.
+proc fanin_cone {iterm visited_name} {
+    upvar #0 $visited_name visited
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[info exists visited($inst)] || [[$inst getMaster] isBlock] || [sequential $inst]} continue
+        set visited($inst) 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                fanin_cone $input $visited_name
+            }
+        }
+    }
+}
+array unset ::multiplier_cells
+foreach inst [$block getInsts] {
+    if {[regexp "${lane_pattern}${multiplier_pattern}" [plain_name $inst]]} {
+        fanin_cone [$inst findITerm D] ::multiplier_cells
+    }
+}
+set multiplier_insts [array names ::multiplier_cells]
+if {![llength $multiplier_insts]} {
+    error "no multiplier cells in front of the registers that match $multiplier_pattern"
+}
+set_placement_padding -instances [lmap inst $multiplier_insts { get_cells [plain_name $inst] }] \
+    -left $multiplier_padding -right $multiplier_padding
+puts "Placement: [llength $multiplier_insts] multiplier cells padded by $multiplier_padding site on each side"
+
 # Let the placer spread cells where routes crowd
 # Without it, the lane logic near stage 3 overflows by up to 20 tracks beside a TopMetal1 strap.
-global_placement -timing_driven -routability_driven -density $place_density
+set place_options {}
+run_hook global_place
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # Free the channel again
 foreach inst [$group getInsts] {

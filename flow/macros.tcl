@@ -70,6 +70,13 @@ set box [$bank1 getBBox]
 odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - [dbu $macro_halo]}] [$core xMax] \
     [expr {[$box yMax] + [dbu $macro_halo]}]
 
+# Thin out the cells west of bank 1
+# The other nets into the channel, and the register bank's nets to the lane, pass bank 1 at its west
+# end, where they overflowed by one or two tracks on some placements.
+create_blockage -max_density $queue_west_density -region [list \
+    [expr {[microns [$box xMin]] - $macro_halo - $queue_west_strip}] [expr {[microns [$box yMin]] - $macro_halo}] \
+    [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+
 # Put a hard keep-out ring around each SRAM, and a soft strip along its pin edge that the placer
 # leaves to the hold buffers of the SRAM inputs
 proc clip_box {x0 y0 x1 y1} {

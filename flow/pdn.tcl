@@ -23,7 +23,10 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $core_strap_pitch \
     -offset $strap_offset -spacing $strap_spacing
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from TopMetal1 down to the rails stand at every rail under each strap, and a stack as wide
+# as the strap takes about a third of the Metal2 and Metal4 tracks of the routing cells there. Stacks
+# of fewer cut columns leave those tracks to the signals, for a drop that stays small.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grids with Metal5 straps across the Metal4 supply pins

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
+source flow/stages.tcl
 load_stage floorplan
 
 source flow/bitslice.tcl

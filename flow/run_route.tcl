@@ -1,13 +1,12 @@
-# Routing stage
+# Detailed routing stage
 
 source flow/settings.tcl
 source flow/setup.tcl
 source flow/stages.tcl
-read_def $build_dir/cts/$top.def
+read_db $build_dir/groute/$top.odb
 read_tree_constraints
 set_wire_estimates
 
-source flow/global_route.tcl
 source flow/detail_route.tcl
 
 save_stage route

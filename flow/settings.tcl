@@ -84,6 +84,9 @@ set queue_pin_channel 10.0
 # About 80 nets run from the east end of the lane round bank 1 into the channel. The strip between
 # the banks and the core edge, with the core margin, gives them about 85 vertical tracks.
 set queue_route_channel 24.0
+# Strip west of bank 1 where the cell density is capped, for the nets that pass that end of the bank
+set queue_west_strip 24.0
+set queue_west_density 25
 # Cells kept in that channel at global placement, with the logic in front of them
 set queue_region_patterns {u_queue.* u_decision.*}
 
@@ -97,6 +100,8 @@ set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.0
 set top_strap_offset 20.0
+# Cut columns of the via stacks from the TopMetal1 straps down to the rails
+set rail_stack_columns 2
 # Metal5 straps lie midway between two rails, the first two and a half rows above the core edge and
 # the other net nine rows above it
 set core_strap_width 2.2
@@ -129,9 +134,14 @@ set stage_pattern {stage([0-9]+)_}
 set bitslice_tolerance 5.0
 # Columns start east of the cluster SRAMs and stop short of the queue banks, one per stage
 set bitslice_margin 20.0
+# Columns keep this far from the TopMetal1 straps
+set strap_clearance 2.4
 
 # Global placement
 set place_density 0.60
+# Free sites on each side of the cells in front of the lane's product registers
+set multiplier_pattern {stage4_momentum_limit}
+set multiplier_padding 1
 
 # Repair
 set slew_margin 10
