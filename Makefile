@@ -32,7 +32,7 @@ all: ci-flow
 
 ci-flow: synth floorplan place equiv check-floorplan
 
-layout: final final-picture views check-bitslice
+layout: final final-picture views check-bitslice clock-latency merger-path
 
 SYNTH_NETLIST = $(BUILD_DIR)/synth/$(TOP).v
 FLOORPLAN_DEF = $(BUILD_DIR)/floorplan/$(TOP).def
@@ -220,6 +220,33 @@ $(VIEW_LAYOUT) &: $(BUILD_DIR)/stamps/views.hash
 	@echo "== layout views"
 	@$(PNR_RUN) flow/views_layout.tcl > $(REPORTS)/views_layout.log 2>&1 || { tail -20 $(REPORTS)/views_layout.log; exit 1; }
 	@grep -E '^Views' $(REPORTS)/views_layout.log
+
+# Clock insertion delay and skew, one session for each corner
+CLOCK_CORNERS  = slow fast
+CLOCK_REPORTS  = $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_latency_$(corner).rpt)
+CLOCK_INPUTS   = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/settings.tcl scripts/clock_latency.tcl
+MERGER_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/merger_path_$(corner).rpt)
+MERGER_INPUTS  = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/settings.tcl scripts/merger_path.tcl
+
+$(eval $(call stamp,clock_latency,$(CLOCK_INPUTS),$(PNR) -version))
+$(eval $(call stamp,merger_path,$(MERGER_INPUTS),$(PNR) -version))
+
+.PHONY: clock-latency merger-path
+clock-latency: $(CLOCK_REPORTS)
+merger-path: $(MERGER_REPORTS)
+
+$(REPORTS)/clock_latency_%.rpt: $(BUILD_DIR)/stamps/clock_latency.hash
+	@echo "== clock latency $*"
+	@CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR_RUN) scripts/clock_latency.tcl > $(REPORTS)/clock_latency_$*.log 2>&1 \
+		|| { tail -20 $(REPORTS)/clock_latency_$*.log; exit 1; }
+	@grep -E '^Clock latency' $(REPORTS)/clock_latency_$*.log
+
+# Merger read into the queue SRAM addresses, setup and hold in each corner
+$(REPORTS)/merger_path_%.rpt: $(BUILD_DIR)/stamps/merger_path.hash
+	@echo "== merger path $*"
+	@MERGER_CORNER=$* MERGER_REPORT=$@ $(PNR_RUN) scripts/merger_path.tcl > $(REPORTS)/merger_path_$*.log 2>&1 \
+		|| { tail -20 $(REPORTS)/merger_path_$*.log; exit 1; }
+	@grep -E '^(Merger path|PASS|FAIL)' $(REPORTS)/merger_path_$*.log
 
 # Lane registers at their sites after routing, checked on every run
 check-bitslice: $(FINAL_DEF)

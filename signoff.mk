@@ -6,7 +6,7 @@ SIGNOFF_OUT     = build/signoff
 PYTHON         ?= python3
 SIGNOFF_FLAGS  ?=
 
-.PHONY: ci model-test signoff-checks signoff-early signoff own-checks lane-latency
+.PHONY: ci model-test signoff-checks signoff-early signoff own-checks lane-latency path-classes
 
 # Run what CI runs
 ci: model-test check-feed-points signoff-checks lane-latency ci-flow check-scan check-xprop signoff-early
@@ -50,3 +50,11 @@ own-checks: check-scan check-xprop check-bitslice check-floorplan
 signoff: ci-flow layout own-checks
 	@echo "== sign-off"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
+	@$(MAKE) --no-print-directory path-classes
+
+# Worst paths by class from the last sign-off run
+path-classes:
+	@echo "== path classes"
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/path_classes.py $(SIGNOFF_OUT)/$(TOP) > $(REPORTS)/path_classes.txt; \
+	status=$$?; cat $(REPORTS)/path_classes.txt; exit $$status
