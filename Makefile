@@ -248,6 +248,26 @@ $(REPORTS)/merger_path_%.rpt: $(BUILD_DIR)/stamps/merger_path.hash
 		|| { tail -20 $(REPORTS)/merger_path_$*.log; exit 1; }
 	@grep -E '^(Merger path|PASS|FAIL)' $(REPORTS)/merger_path_$*.log
 
+# Antennas of the final layout by a stricter copy of the kit's deck
+# The kit's deck passes a net that has a diode anywhere on it, also one that only a higher metal
+# joins to its gate. The copy, written at run time, counts a diode only where it is large enough and
+# judges every other net by the ratio without a diode. It takes about ten minutes.
+ANTENNA_DIR  = $(BUILD_DIR)/antenna
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict: $(FINAL_GDS)
+	@echo "== antennas, stricter deck"
+	@mkdir -p $(ANTENNA_DIR)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@cmp -s $(ANTENNA_DECK)/antenna.drc $(ANTENNA_DIR)/strict.drc && { echo "FAIL the deck did not change"; exit 1; } || true
+	@$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL_GDS)) -rd topcell=$(TOP) \
+		-rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
+		|| { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	@$(PYTHON) scripts/count_markers.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(REPORTS)/antenna_strict.txt; \
+	exit $${PIPESTATUS[0]}
+
 # Lane registers at their sites after routing, checked on every run
 check-bitslice: $(FINAL_DEF)
 	@echo "== bit-slice check"
