@@ -1,12 +1,14 @@
 #!/bin/bash
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a netlist with the RTL
 set -euo pipefail
 
+# The placed netlist unless another one and a folder of its own are given
 build=$1
 top=vertex_selector
+netlist=${2:-$build/place/$top.v}
 
 # The checker refuses linked paths and inputs in its own folder
-work=$(realpath "$build")/equiv
+work=$(realpath -m "${3:-$build/equiv}")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -22,10 +24,10 @@ echo "Writing the reference without the scan outputs"
 $SYNTHESIS ref --top $top "${lib_args[@]}" -I rtl --remove-port scan_out \
     -o "$work/in/reference.v" --findings "$work/in/reference.findings" $RTL_FILES
 
-echo "Copying the placed netlist without the scan outputs"
+echo "Copying $netlist without the scan outputs"
 sed -e '/^module /,/);/{/^ *scan_out,$/d}' \
     -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-    "$build/place/$top.v" > "$work/in/placed.v"
+    "$netlist" > "$work/in/placed.v"
 if sed -n '/^module /,/);/p' "$work/in/placed.v" | grep -q scan_out || grep -q 'output \[7:0\] scan_out' "$work/in/placed.v"; then
     echo "scan_out is still a port of the netlist copy"
     exit 1
