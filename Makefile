@@ -51,9 +51,13 @@ FINAL_PICTURE = $(FINAL_DIR)/$(TOP).png
 CORNERS       = slow typ fast
 FINAL_SPEF    = $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef)
 VIEWS_DIR     = $(BUILD_DIR)/views
-VIEW_LIBS     = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEW_LAYOUT   = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+VIEW_MODES    = func shift
+VIEW_LIBS     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_LAYOUT   = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
+# Sign-off run that check-views compares the timing views with
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP)
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -94,8 +98,8 @@ ROUTE_INPUTS = $(GROUTE_ODB) $(LATE_INPUTS) flow/run_route.tcl flow/detail_route
 ECO_INPUTS = $(ROUTE_ODB) $(LATE_INPUTS) flow/run_eco.tcl flow/eco.tcl
 GDS_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/merge_gds.py
 FINAL_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/final_picture.tcl
-VIEWS_INPUTS = $(FINAL_ODB) $(FINAL_SPEF) constraints/$(TOP).func.sdc flow/settings.tcl flow/views.tcl \
-	flow/views_layout.tcl
+VIEWS_INPUTS = $(FINAL_ODB) $(FINAL_DEF) $(FINAL_SPEF) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc \
+	flow/settings.tcl flow/views.tcl flow/views_layout.tcl scripts/lef_antenna.py
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS) --version))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR) -version))
@@ -209,17 +213,28 @@ $(FINAL_PICTURE): $(BUILD_DIR)/stamps/final_picture.hash
 		|| { tail -20 $(REPORTS)/final_picture.log; exit 1; }
 	@echo "Picture in $@"
 
-# Timing views, one session for each corner
+# Timing views, one session for each mode and corner
 $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/stamps/views.hash
 	@echo "== timing view $*"
-	@VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(REPORTS)/views_$*.log 2>&1 || { tail -20 $(REPORTS)/views_$*.log; exit 1; }
+	@VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(PNR_RUN) flow/views.tcl > $(REPORTS)/views_$*.log 2>&1 || { tail -20 $(REPORTS)/views_$*.log; exit 1; }
 	@grep -E '^Views' $(REPORTS)/views_$*.log
 
-# Abstract, netlist, parasitics and constraints
+# Abstract with antenna figures, netlist, parasitics and constraints
 $(VIEW_LAYOUT) &: $(BUILD_DIR)/stamps/views.hash
 	@echo "== layout views"
 	@$(PNR_RUN) flow/views_layout.tcl > $(REPORTS)/views_layout.log 2>&1 || { tail -20 $(REPORTS)/views_layout.log; exit 1; }
-	@grep -E '^Views' $(REPORTS)/views_layout.log
+	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(REPORTS)/views_layout.log
+
+# Views against the integration notes, the sign-off run of the same layout and the RTL
+.PHONY: check-views
+check-views: $(VIEW_LIBS) $(VIEW_LAYOUT)
+	@echo "== view check"
+	@$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --notes doc/integration.rst --signoff $(VIEWS_SIGNOFF) \
+		--def $(FINAL_DEF) --kit-liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib \
+		--modes $(VIEW_MODES) --corners $(CORNERS) --equivalence $(EQUIVALENCE_RUN) --build $(BUILD_DIR) \
+		--equivalence-log $(REPORTS)/check_views_equiv.log > $(REPORTS)/check_views.log 2>&1; \
+	status=$$?; grep -E '^(Pins|Obstructions|Timing|Netlist|PASS|FAIL)' $(REPORTS)/check_views.log; exit $$status
 
 # Clock insertion delay and skew, one session for each corner
 CLOCK_CORNERS  = slow fast

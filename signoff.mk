@@ -51,6 +51,7 @@ signoff: ci-flow layout own-checks
 	@echo "== sign-off"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 	@$(MAKE) --no-print-directory path-classes
+	@$(MAKE) --no-print-directory check-views
 
 # Worst paths by class from the last sign-off run
 path-classes:

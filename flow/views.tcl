@@ -1,6 +1,7 @@
-# Hand-off timing view of one corner
+# Hand-off timing view of one mode and corner
 
 source flow/settings.tcl
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views_dir $build_dir/views
 file mkdir $views_dir
@@ -11,21 +12,27 @@ foreach lib $libs($corner) {
 }
 read_db $build_dir/final/$top.odb
 
-# The functional constraints without the driving cells, which would count into every arc of the view
-set constraints $build_dir/final/$top.$corner.view.sdc
-set source [open $constraints_func]
-set copy [open $constraints w]
+# Read the mode's constraints without the driving cells, which some timers count into every arc of a view
+set constraints constraints/$top.$mode.sdc
+set source [open $constraints]
+set copy [file tempfile stripped .sdc]
+set dropped 0
 while {[gets $source line] >= 0} {
-    if {![regexp {^\s*set_driving_cell} $line]} {
+    if {[regexp {^\s*set_driving_cell} $line]} {
+        incr dropped
+    } else {
         puts $copy $line
     }
 }
 close $source
 close $copy
+puts "Views: read $constraints without $dropped set_driving_cell lines"
 set ::clock_tree_built 1
-read_sdc $constraints
+read_sdc $stripped
+file delete $stripped
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final/$top.$corner.spef
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
-puts "Views: wrote $views_dir/${top}_$corner.lib"
+set view $views_dir/${top}_${mode}_$corner.lib
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $view
+puts "Views: wrote $view"
