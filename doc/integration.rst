@@ -5,7 +5,8 @@ The vertex selector is delivered as one flat hard macro with its pins on the
 block edge, its supply pins on TopMetal1 and no routing on TopMetal2. This page
 gives what you need to place it in the trigger ASIC: the outline and pin
 sides, the power connection, the clocks and resets at the boundary, the timing
-budgets, scan, and the views that the hand-off contains.
+budgets, scan, the SRAM pins tied inside, keep-outs and fill, and the views
+that the hand-off contains.
 
 Outline and floorplan
 ---------------------
@@ -28,6 +29,13 @@ Die, with a 10.08 um margin on every side  2001.12 x 1260.00 um
 
 The plan's first estimate (0.72 mm2 of cells) gave 2030 um by 1270 um, which
 the trial layout used.
+
+The floorplan builds 327 rows, so the core is 1236.06 um high, and after the
+scan swap it starts at 53.1%. ``make check-floorplan`` reads 52.3%, because
+it counts only those cells of the floorplan that are still there after global
+placement, whose timing repair removes or rebuilds 2329 of them (19,710 um2,
+mostly the buffers of synthesis). Clock trees, repair and hold buffers bring
+the placed utilization to 56.6% with the SRAMs.
 
 ===========================  ===============  =================  ==============
 Macro                        Size (um)        Place              Pin edge faces
@@ -77,47 +85,140 @@ the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and join
 the TopMetal1 straps above. Rows are cut around each SRAM, so no rail runs
 over a macro.
 
-Static IR drop is at most 3% on each rail at the typical corner. The chip
-feeds the block from its TopMetal2 straps where they cross the block's
-TopMetal1 straps. The flow assumes TopMetal2 straps 100 um apart for each net
-(VDD at y = 50 + 100k um, VSS at y = 100k um from the die corner), which gives
-351 VDD and 324 VSS feed points. If the chip's straps are further apart, the
-drop rises. Because the drops of the chip's grid and of the block's grid add,
-the chip must keep its own drop at the block's pins within its share of the
-budget.
+Static IR drop is at most 3% on each rail at the typical corner. You feed
+the block from your TopMetal2 straps where they cross the block's TopMetal1
+straps. The sign-off analysis assumes TopMetal2 straps 100 um apart for each
+net (VDD at y = 50 + 100k um, VSS at y = 100k um from the die corner), which
+gives 312 VDD and 324 VSS feed points. ``scripts/feed_points.py`` writes them
+from the floorplan settings into the sign-off configuration. At those points
+and the workload's power the block drops 1.47 mV (0.12%) at worst. The drops
+of your grid and of the block's grid add, so your own drop at the block's
+straps may take the remaining 2.88% of the limit. If your straps are further
+apart, the block's share rises.
+
+The sustained-frame workload of the testbench, run on the final netlist with
+the extracted parasitics at the typical corner, gives 38.8 mW: 12.5 mW in the
+SRAMs, 13.9 mW in the registers, 6.6 mW in the logic and 5.8 mW in the clock
+trees. Its activity comes from the ``workload`` run at 8.317 ns without cell
+delays, so glitches are not counted, and the SRAMs' power is their Liberty's.
 
 Hand-off views
 --------------
 
 ``make layout`` writes the GDS into ``build/vertex_selector/final/`` and the
-other views into ``build/vertex_selector/views/``:
+other views into ``build/vertex_selector/views/``. MODE is ``func`` or
+``shift``.
 
-===============================  ===================================================
-File                             Content
-===============================  ===================================================
-``vertex_selector.gds``          Layout, merged with the kit's cell and SRAM layouts
-``vertex_selector.lef``          Abstract with pins and obstructions
-``vertex_selector_slow.lib``     Timing view at 1.08 V, 125 C
-``vertex_selector_typ.lib``      Timing view at 1.20 V, 25 C
-``vertex_selector_fast.lib``     Timing view at 1.32 V, -40 C
-``vertex_selector.v``            Final netlist
-``vertex_selector.CORNER.spef``  Parasitics for each corner
-``vertex_selector.sdc``          Constraints of the ``func`` mode
-===============================  ===================================================
+===================================  ===================================================
+File                                 Content
+===================================  ===================================================
+``vertex_selector.gds``              Layout, merged with the kit's cell and SRAM layouts
+``vertex_selector.lef``              Abstract with pins, antenna figures and obstructions
+``vertex_selector_MODE_slow.lib``    Timing view of the mode at 1.08 V, 125 C
+``vertex_selector_MODE_typ.lib``     Timing view of the mode at 1.20 V, 25 C
+``vertex_selector_MODE_fast.lib``    Timing view of the mode at 1.32 V, -40 C
+``vertex_selector.v``                Final netlist
+``vertex_selector.CORNER.spef``      Parasitics for each corner
+``vertex_selector_MODE.sdc``         Constraints of the mode
+===================================  ===================================================
 
-Each timing view is written in a session of its own, from constraints without
-the driving cells, so that no view takes another corner's clock-to-output. The
-views describe the ``func`` mode (``scan_en`` and ``test_mode`` at 0).
+Each timing view is written in a session of its own, with only its corner
+loaded, from the mode's constraints without the driving cells. No view takes
+another corner's clock-to-output, and no arc contains the driving cell, so you
+add your own drivers and loads. The ``func`` views hold ``scan_en`` and
+``test_mode`` at 0. The ``shift`` views hold ``test_mode`` at 1, run both clocks
+at 25 MHz and take ``scan_en`` and the scan ports with the budgets that the
+shift constraints give them. Use the ``shift`` views to time the scan
+connections and the tester's scan enable, and the ``func`` views for
+everything else.
+
+The abstract has its signal pins on these layers:
+
+=====  =========  ====
+Edge   Pin layer  Pins
+=====  =========  ====
+West   Metal3     134
+North  Metal4     43
+East   Metal3     83
+South  Metal4     104
+=====  =========  ====
+
+Metal1 to Metal5 are obstructed over the whole block. On TopMetal1 the
+abstract holds nothing but the 53 ``VDD`` and ``VSS`` straps, so you can
+route over the block in the 35.3 um between them, and TopMetal2 is free.
+
+Every signal pin carries its antenna figures in LEF 5.8 form.
+``ANTENNADIFFAREA`` is the diffusion on the pin's net inside the block. On an
+input that is the ``sg13g2_antennanp`` diode placed beside the pin, and on an
+output the drain of the output buffer. ``ANTENNAGATEAREA``, after
+``ANTENNAMODEL OXIDE1``, is the gate area of the cell inputs that the net
+reaches, and its ``LAYER`` names the layer on which the block's wiring joins
+those gates to the pin. Add your own wire on the pin's net to these figures
+when you check the antenna ratios of the chip.
+
+=============================  =====================  ======================
+Pins                           Gate area (um2)        Diffusion area (um2)
+=============================  =====================  ======================
+``core_clk``, ``fabric_clk``   1.4508                 2.0154
+Other inputs                   Gates of their loads   2.0154
+Inputs without loads           None                   2.0154
+Outputs                        None                   0.7086
+=============================  =====================  ======================
+
+The clock inputs drive the ``sg13g2_buf_16`` at the root of their trees. The
+inputs without loads are ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hwdata[31:30]``, ``cluster0_data[63:53]`` and ``cluster1_data[63:53]``.
+Every output is driven by an ``sg13g2_buf_1``. The five largest gate areas
+and the count of each diffusion area are printed in
+``build/vertex_selector/reports/views_layout.log``.
+
+``make check-views`` compares the views with this page, with the sign-off
+run of the same layout and constraints and with the RTL, and fails on any
+difference. It checks that every signal pin lies on the edge that the pin
+table gives and on the layer and in the number above, that Metal1 to Metal5
+are closed and that TopMetal1 holds only the supply straps. For each timing
+view and each port it derives the slack from the view's clock-to-output or
+setup figure, the port's budget, the clock's period, uncertainty and
+reference latency and the driving cell and load of the sign-off constraints.
+That slack must agree with the port's sign-off slack at the same mode and
+corner to within 50 ps. Sign-off gives an input's slack only at the
+registers where that input starts the worst path, so the view may show less
+slack for an input, never more. Last, the equivalence checker proves the
+netlist view equal to the RTL in the ``func`` mode.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` and ``fabric_clk`` are asynchronous to each other. Each enters
-the block on the south edge and has its own tree inside the block. Both
-resets must be held low for at least 8 ``core_clk`` cycles and 4
-``fabric_clk`` cycles with both clocks running. ``fabric_rst_n`` must be
-released synchronously to ``fabric_clk``; ``core_rst_n`` may be released at
-any time.
+the block on the south edge and has its own tree inside the block. Balance
+your tree to the insertion delay below, from the clock pin to the register
+clock pins (least, mean and largest arrival, with the extracted parasitics).
+The port budgets count from the mean.
+
+==============  ======  ===========================  =========  ===========================
+Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
+==============  ======  ===========================  =========  ===========================
+``core_clk``    slow    1.468 / 1.574 / 1.718        0.249      1.449 / 1.547 / 1.660
+``core_clk``    fast    0.618 / 0.663 / 0.744        0.126      0.613 / 0.654 / 0.721
+``fabric_clk``  slow    1.056 / 1.085 / 1.100        0.045      none
+``fabric_clk``  fast    0.423 / 0.451 / 0.460        0.037      none
+==============  ======  ===========================  =========  ===========================
+
+These figures are from ``make clock-latency``, which loads one corner in each
+session. The sign-off command reads a mean of 1.550 ns and a skew of 0.242 ns
+for ``core_clk`` at the slow corner, and the registers that meet a port lie
+within 0.137 ns of the mean. The latest registers are those of the queue and
+the decision unit in the merger channel.
+
+Both resets must be held low for at least 8 ``core_clk`` cycles and 4
+``fabric_clk`` cycles with both clocks running, and both are asserted at
+power-up. ``fabric_rst_n`` must be released synchronously to ``fabric_clk``.
+``core_rst_n`` may be released at any time, and it is synchronized inside the
+block, so the core leaves reset on the second or third ``core_clk`` edge.
+You can release the two resets in either order. The streams' ``ready``
+outputs stay low until the core has received its first configuration set
+from the fabric side, which the fabric side sends by itself after either
+reset.
 
 Timing budgets
 --------------
@@ -135,9 +236,51 @@ Ports          Clock         Outside the block
 ``ahb_*``      fabric_clk    10 ns
 =============  ============  =================
 
+The merger's read request has the least room inside the block. It reaches
+the queue SRAMs' address pins at most 2.83 ns after the merger's 5.41 ns at
+the slow corner, within the 2.9 ns that is left, and ``make merger-path``
+fails if it takes longer.
+
 Scan
 ----
 
-In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-25 MHz. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``fabric_clk``, from
-``scan_in[n]`` to ``scan_out[n]``.
+In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 25 MHz.
+``scan_en`` is 1 while the chains shift and 0 for the capture cycle. Each
+chain runs from ``scan_in[n]`` to ``scan_out[n]`` on one clock, so no chain
+needs a lockup latch:
+
+==========  ==============  =====
+Chains      Clock           Flops
+==========  ==============  =====
+0, 2, 4, 6  ``core_clk``    835
+1, 3, 5     ``core_clk``    836
+7           ``fabric_clk``  496
+==========  ==============  =====
+
+You get 20 ns of the 40 ns period outside the block on ``scan_in``,
+``scan_out`` and ``scan_en``, on both clocks for ``scan_en``. The ``shift``
+timing views carry these arcs. ``test_mode`` passes ``core_rst_n`` straight to
+the core registers, so hold ``core_rst_n`` high through shift and capture.
+The SRAMs are held disabled while ``scan_en`` is 1, and their contents are not
+tested by scan.
+
+SRAM pins tied inside the block
+-------------------------------
+
+Each SRAM's built-in self-test port is tied off inside the block: the
+``A_BIST_*`` inputs are 0 and ``A_BIST_CLK`` is 0, so the macro always takes
+its functional inputs. ``A_DLY`` is tied to 1, as the macro's datasheet asks,
+and the bit masks ``A_BM`` are all 1, so every write writes the whole word.
+None of these pins reaches the block edge.
+
+Keep-outs and metal fill
+------------------------
+
+Keep your cells and wiring out of Metal1 to Metal5 over the whole block,
+which the abstract closes. Reach the pins from outside the outline on their
+own layer. You may route on TopMetal1 between the block's supply straps and
+anywhere on TopMetal2.
+
+The block holds filler cells but no metal fill, and its metal density was
+not checked. Your fill must cover the block's area on every metal layer, and
+your density check must include it.
