@@ -7,17 +7,27 @@ the stage reached unless the row names the sign-off command. Area is the
 placed design area with the SRAMs, in um2. The record of each run is the
 file named in the first column.
 
-==================================  =========  ============================  ==============  =====  ==============  ========  ==============  =========
-Record                              Commit     Stage reached                 WNS             TNS    Hold            Overflow  DRC             Area
-==================================  =========  ============================  ==============  =====  ==============  ========  ==============  =========
-``2026-12-22-trial-netlist``        a234975    placement                     +0.973          0      not repaired    --        --              1319105
-``2026-12-22-testbench``            a234975    bench, 10 of 10 runs          --              --     --              --        --              --
-``2026-12-23-first-full-pass``      a767db2    GDS, sign-off groups          +0.163 (s/o)    0      +0.097 (s/o)    111       2 M1.e, then 0  1380141
-``2026-12-23-queue-congestion``     795dc1a    global route                  +0.344          0      +0.065          148       --              1372047
-``2026-12-23-queue-congestion``     707243a    GDS                           +0.203 (s/o)    0      +0.087 (s/o)    0         0 (router)      1394850
-``2026-12-23-release``              6ea3a21    sign-off, rtl failed          +0.203 (s/o)    0      +0.087 (s/o)    0         0               1394850
-``2026-12-23-release``              cddcbc2    SIGNOFF PASS, clean clone     +0.203 (s/o)    0      +0.087 (s/o)    0         0               1394850
-==================================  =========  ============================  ==============  =====  ==============  ========  ==============  =========
+===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
+Record                           Commit   Stage reached                 WNS             TNS  Hold              Overflow    DRC             Area
+===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
+``2026-12-22-trial-netlist``     a234975  placement                     +0.973          0    not repaired      --          --              1319105
+``2026-12-22-testbench``         a234975  bench, 10 of 10 runs          --              --   --                --          --              --
+``2026-12-23-first-full-pass``   a767db2  GDS, sign-off groups          +0.163 (s/o)    0    +0.097 (s/o)      111         2 M1.e, then 0  1380141
+``2026-12-23-queue-congestion``  795dc1a  global route                  +0.344          0    +0.065            148         --              1372047
+``2026-12-23-queue-congestion``  707243a  GDS                           +0.203 (s/o)    0    +0.087 (s/o)      0           0 (router)      1394850
+``2026-12-23-release``           6ea3a21  sign-off, rtl failed          +0.203 (s/o)    0    +0.087 (s/o)      0           0               1394850
+``2026-12-23-release``           cddcbc2  SIGNOFF PASS, clean clone     +0.203 (s/o)    0    +0.087 (s/o)      0           0               1394850
+``2026-12-23-feed-points``       cddcbc2  sign-off power and ir         --              --   --                --          --              --
+``2026-12-23-route-margin``      cddcbc2  global route, four seeds      +0.21 to +0.44  0    +0.049 to +0.060  0, 0, 1, 4  --              1379929 to 1386629
+``2026-12-23-route-margin``      c4f4c4e  global route, four seeds      +0.43 to +0.53  0    +0.038 to +0.054  0, 0, 0, 0  --              1385804 to 1388308
+``2026-12-23-clock-skew``        c4f4c4e  GDS, sign-off timing groups   +0.369 (s/o)    0    +0.094 (s/o)      0           0 (router)      1386234
+``2026-12-23-scan-enable``       abe2eda  sign-off timing groups        +2.950 (s/o)    0    +0.094 (s/o)      --          --              1386234
+``2026-12-23-lane-latency``      ef7d041  bench, workload and queue     --              --   --                --          --              --
+``2026-12-23-antenna``           503913c  views, stricter antenna deck  --              --   --                --          0 markers       --
+``2026-12-23-release-1-0``       b004b66  SIGNOFF PASS, --record        +0.369 (s/o)    0    +0.094 (s/o)      0           0               1386234
+===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
-5% OCV and the specification's uncertainty.
+5% OCV and the specification's uncertainty. The scan-enable row gives the
+``shift`` mode's setup slack, and the route-margin rows the range over the
+four seeds at 4 threads.
