@@ -12,9 +12,10 @@ only in a run of its own and compares the release run with it.
   everything from synthesis to GDS and the views, ran the project's own
   checks and the whole sign-off, and wrote ``runs/signoff.csv``. It ended in
   ``SIGNOFF PASS``.
-- ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the commit
-  that adds this record, the README and ``runs/signoff.csv``, which is tagged
-  ``v1.0``. Its result is in the last section.
+- ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+  7699881, which adds this record, the README and ``runs/signoff.csv``, ended
+  in ``SIGNOFF PASS`` with the release bars. That commit is tagged ``v1.0``.
+  Its lines are in the last section.
 
 The flow took about 3 minutes at 8 threads and the sign-off run 24 minutes,
 most of it in DRC. The final DEF of the record run and of the working build
@@ -181,3 +182,58 @@ simulation, and detailed routing at the placer seeds other than 1. In the rtl
 check some of the lane's stage-1 product bits rest on 20,000 random cycles
 rather than a proof, and the equivalence checker proves the placed netlist
 and the netlist view equal to the RTL in full.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 7699881
+(tag ``v1.0``) with an empty build folder. The flow and the project's checks
+took about 3 minutes and the sign-off run 9. The final DEF is the same as the
+record run's (sha256 5a615b59...), and ``record`` found every recorded figure
+within its bar. The worst paths by class and the view check passed as in the
+record run. Lines of the run::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS vertex_selector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Notes of the release run: in DRC the kit's extra rules were not run, because
+the sign-off command leaves them out of a release of over 10,000 cells (the
+record run ran them, in 1389 s, and passed), and density was not checked. The
+SRAMs are black boxes for DRC and LVS. Four of the 30 mutants over all
+modules survive (86.7% caught against 85%) and three of the 20 in control
+logic (85% against 70%): resets that a legal reset does not need, the reset
+synchronizer's first stage stuck at 1, a clock gate on the inverted clock and
+one decision-FIFO overflow bit. ``tb/README.rst`` lists them.

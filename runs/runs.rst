@@ -25,6 +25,7 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-lane-latency``      ef7d041  bench, workload and queue     --              --   --                --          --              --
 ``2026-12-23-antenna``           503913c  views, stricter antenna deck  --              --   --                --          0 markers       --
 ``2026-12-23-release-1-0``       b004b66  SIGNOFF PASS, --record        +0.369 (s/o)    0    +0.094 (s/o)      0           0               1386234
+``2026-12-23-release-1-0``       7699881  SIGNOFF PASS, --release       +0.369 (s/o)    0    +0.094 (s/o)      0           0               1386234
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,

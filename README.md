@@ -11,18 +11,18 @@ windows, constants and counters.
 
 ![Routed layout](runs/release_1_0.png)
 
-Release 1.0 is the commit tagged `v1.0`. `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of it ended in **SIGNOFF PASS** with
-the release bars, after a record run at commit b004b66, and the project's own
-checks passed (see `runs/2026-12-23-release-1-0.rst`). The RTL is frozen at
-commit 3e55854.
+Release 1.0 is commit 7699881, tagged `v1.0`. `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of it ended in **SIGNOFF PASS**
+(30 passed) with the release bars, after a record run at commit b004b66, and
+the project's own checks passed (see `runs/2026-12-23-release-1-0.rst`). The
+RTL is frozen at commit 3e55854.
 
 ## Targets and results
 
 The run column names the run record in `runs/` and the commit that the figure
 was measured at. "Release 1.0" is the record `2026-12-23-release-1-0`: its
-record run at b004b66, whose layout the release run at `v1.0` rebuilt
-exactly.
+record run at b004b66, whose layout the release run at 7699881 (`v1.0`)
+rebuilt exactly, with every recorded figure within its bar.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -63,8 +63,10 @@ The block is one level, so no flat timing across a hierarchy is needed.
 
 ## Release 1.0
 
-Signed off: the commit tagged `v1.0`, by the release run above, with
-`runs/signoff.csv` recorded at b004b66 from the same layout.
+Signed off: commit 7699881, tagged `v1.0`, by the release run above, with
+`runs/signoff.csv` recorded at b004b66 from the same layout. In the release
+run the sign-off command leaves out the kit's extra DRC rules, as it does for
+every release of over 10,000 cells; the record run ran them and passed.
 
 Closed for this release: the IR drop is judged by the sign-off command at the
 chip's strap crossings, and the project's own IR script is retired; `scan_en`
