@@ -359,3 +359,8 @@ check-xprop: $(STITCHED_NETLIST)
 	exit $$status
 
 include signoff.mk
+
+# The 1.1 change, left out where a stage of the 1.0 flow runs again in the change's own folder
+ifeq ($(BUILD_DIR),build/$(TOP))
+include eco/eco.mk
+endif
