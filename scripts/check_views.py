@@ -53,7 +53,7 @@ def read_lef(path):
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"use": None, "direction": None, "shapes": []}
+                pins[pin] = {"use": None, "direction": None, "shapes": [], "antenna": []}
                 section = "pin"
             elif words[0] == "OBS":
                 section = "obs"
@@ -63,6 +63,8 @@ def read_lef(path):
                 section = None
             elif section == "pin" and words[0] in ("USE", "DIRECTION"):
                 pins[pin][words[0].lower()] = words[1]
+            elif section == "pin" and words[0].startswith("ANTENNA"):
+                pins[pin]["antenna"].append(" ".join(words))
             elif section and words[0] == "LAYER" and len(words) == 2:
                 layer = words[1]
             elif section and words[0] == "RECT":
@@ -128,6 +130,58 @@ def check_wiring(layout):
           f"{counts['supply']} supply wires on {FREE_LAYER} in {layout}")
     if counts["signal"] or counts["supply"]:
         fail(f"the final DEF has wiring above {SIGNAL_LAYERS[-1]} that the abstract does not show")
+
+
+def check_reference(size, pins, obstructions, path):
+    # A change that keeps the abstract lets the chip keep its own layout, and only antenna figures may move
+    print("== abstract against the earlier release")
+    reference_size, reference_pins, reference_obstructions = read_lef(path)
+    if size != reference_size:
+        fail(f"the block is {size[0]} x {size[1]} um, {path} gives {reference_size[0]} x {reference_size[1]} um")
+    missing = sorted(set(reference_pins) - set(pins))
+    extra = sorted(set(pins) - set(reference_pins))
+    common = sorted(set(pins) & set(reference_pins))
+    if missing:
+        fail(f"{len(missing)} pins of {path} are missing, the first {missing[0]}")
+    if extra:
+        fail(f"{len(extra)} pins are not in {path}, the first {extra[0]}")
+
+    def outline(pin):
+        return pin["use"], pin["direction"], sorted(pin["shapes"])
+
+    moved = [name for name in common if outline(pins[name]) != outline(reference_pins[name])]
+    print(f"Pins: {len(common)} pins compared with {path}, {len(moved)} differ in use, direction or shapes")
+    if moved:
+        fail(f"{len(moved)} pins differ from {path}: {' '.join(moved[:10])}")
+
+    layers = sorted(set(obstructions) | set(reference_obstructions))
+    changed = [layer for layer in layers
+               if sorted(obstructions.get(layer, [])) != sorted(reference_obstructions.get(layer, []))]
+    rectangles = sum(len(rects) for rects in obstructions.values())
+    print(f"Obstructions: {rectangles} rectangles on {len(layers)} layers compared with {path}, "
+          f"{len(changed)} layers differ")
+    if changed:
+        fail(f"the obstructions on {', '.join(changed)} differ from {path}")
+
+    figures = [name for name in common if sorted(pins[name]["antenna"]) != sorted(reference_pins[name]["antenna"])]
+    print(f"Antenna: figures of {len(figures)} of {len(common)} pins differ from {path}"
+          + (f": {' '.join(figures)}" if figures else ""))
+    for name in figures:
+        before = antenna_figures(reference_pins[name])
+        after = antenna_figures(pins[name])
+        changes = [f"{key} {before.get(key, 'none')} to {after.get(key, 'none')}"
+                   for key in sorted(set(before) | set(after)) if before.get(key) != after.get(key)]
+        print(f"Antenna: {name}: {', '.join(changes)}")
+
+
+def antenna_figures(pin):
+    # Key each figure by its name and layer
+    figures = {}
+    for line in pin["antenna"]:
+        words = line.split()
+        key = " ".join(words[:1] + words[2:])
+        figures[key] = " ".join(filter(None, [figures.get(key), " ".join(words[1:2])]))
+    return figures
 
 
 # Integration notes
@@ -476,7 +530,8 @@ def check_timing(views, top, out, modes, corners, layout, tolerance, kit):
     print("== timing views against the sign-off run")
     report_path = os.path.join(out, "report.json")
     if not os.path.exists(report_path):
-        stop(f"no sign-off report {report_path}")
+        fail(f"no sign-off report {report_path}, so the timing views are not compared")
+        return
     with open(report_path) as report:
         inputs = json.load(report).get("inputs", {})
     layouts = [value for key, value in inputs.items() if key.endswith(f"final/{top}.def")]
@@ -627,6 +682,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--top", default="vertex_selector")
     parser.add_argument("--notes", required=True, help="integration notes in reStructuredText")
+    parser.add_argument("--reference-lef", help="abstract of an earlier release, whose pins and obstructions must stay")
     parser.add_argument("--signoff", required=True, help="output folder of the sign-off run")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF that the views come from")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -646,6 +702,8 @@ def main():
     sections = read_tables(args.notes)
     check_pins(size, pins, sections)
     check_obstructions(size, pins, obstructions)
+    if args.reference_lef:
+        check_reference(size, pins, obstructions, args.reference_lef)
     check_wiring(args.layout)
     check_timing(args.views, args.top, args.signoff, args.modes, args.corners, args.layout, args.tolerance,
                  args.kit_liberty)
