@@ -4,7 +4,10 @@ Design review
 The plan of the vertex selector was reviewed against the requirements before
 design work started, by reviewers who had only those two documents and the
 kit's data. A second review of the plan added cases R2-1 to R2-4, and cases
-DR-14 to DR-16 were found while the specification was written. Each row gives
+DR-14 to DR-16 were found while the specification was written. Cases R5-1 to
+R5-5 come from a review of the plan of release 1.1, which adds the minimum
+cluster energy ``E_MIN`` and spare cells as an engineering change on the
+routed 1.0 layout. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The results of
 those runs are in the README and in ``runs/``.
@@ -118,3 +121,28 @@ those runs are in the README and in ``runs/``.
      - serious
      - The limit of 32 applies per frame in veto order, half 0 first. The veto stops after 32, releases both slots and sets ``input_error``.
      - ``errors``
+   * - R5-1
+     - The ``config`` run treats 0x1C as unmapped and leaves all ones in it, so every later set would carry an E_min of 16383.
+     - serious
+     - The ``config`` run checks the reset value and field mask of ``E_MIN`` at 0x1C, and every set that the testbench writes includes ``E_MIN``.
+     - ``config`` (1.1 testbench)
+   * - R5-2
+     - Editing the RTL and the 1.0 sign-off configuration in place would make a new layout, not a change of the handed-off one, and leave 1.0 without a configuration.
+     - serious
+     - The change is a patch that make applies to a copy of the sources, and a script on the routed 1.0 database. 1.1 has a sign-off configuration of its own with a frozen table, and 1.0 keeps its own.
+     - 1.1 record and release runs, with the 1.0 run beside them
+   * - R5-3
+     - About 56 new flops and the spare flops meet full scan, the scan checks and the chip's scan patterns.
+     - serious
+     - The new flops are scan flops stitched into the chains by the change (fabric clock into chain 7, core clock spread over chains 0 to 6). Spare flops stay off the chains and the scan checks list them as excluded.
+     - ``check-scan``, floorplan check scan items and ``check-xprop`` on the 1.1 netlist
+   * - R5-4
+     - The flow's repair and legalization would move or remove 1.0 cells, and an ``e_min`` at the least significant end of the configuration set would rename about 300 1.0 flops, so frozen placement fails.
+     - serious
+     - Every 1.0 instance is locked and untouchable through legalization and repair, so repair only adds cells. ``e_min`` is the most significant member of the set, and the cells that the change removes are listed with their reason.
+     - frozen check of the 1.1 sign-off run
+   * - R5-5
+     - Spare cells every 100 um would put spares in the merger channel beside its 0.077 ns margin and in the padded multiplier bands that cleared the lane's overflow.
+     - minor
+     - Spare groups keep out of the bit-slice columns, the multiplier bands, both strips at queue bank 1 and the fan-out of ``merger_read``. One group stands at the west end of the merger channel.
+     - ``make merger-path`` and global routing of the 1.1 layout
