@@ -202,6 +202,70 @@ proc pad_hold_endpoints {} {
     return $padded
 }
 
+# Find the register clock pins whose edge is slower than the sign-off limit at the typical corner
+proc slow_clock_pins {} {
+    global clock_slew_limit
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        with_output_to_variable text { report_slews -scenes typ $pin }
+        foreach {match late} [regexp -all -inline {:([0-9.]+)} $text] {
+            if {$late > $clock_slew_limit} {
+                lappend slow $pin
+                break
+            }
+        }
+    }
+    return $slow
+}
+
+# Take the change's own clock sinks off each clock net with slow pins, behind a strong buffer
+# The 1.0 clock buffers may not be resized, and the new flops are what made their nets slow. Where a
+# net has no new sink, its slow pins move instead.
+set clock_buffers 0
+proc repair_clock_slew {pins} {
+    global clock_driver clock_buffers start_status
+    set nets [dict create]
+    foreach pin $pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend nets [$net getName] $pin
+    }
+    dict for {name slow} $nets {
+        set load_pins {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $slow 0]]] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [$iterm isInputSignal]
+                && ![dict exists $start_status [[$iterm getInst] getName]]} {
+                lappend load_pins $pin
+            }
+        }
+        if {![llength $load_pins]} {
+            set load_pins $slow
+        }
+        set loads [lmap pin $load_pins { sta::sta_to_db_pin $pin }]
+        set x 0.0
+        set y 0.0
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            set x [expr {$x + [microns [$box xMin]]}]
+            set y [expr {$y + [microns [$box yMin]]}]
+            $inst setDoNotTouch 0
+        }
+        set count [llength $loads]
+        incr clock_buffers
+        insert_buffer -buffer_cell $clock_driver -load_pins $load_pins \
+            -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+            -buffer_name eco11_clock_$clock_buffers -net_name eco11_clock_net_$clock_buffers
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[dict exists $start_status [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+    return [dict size $nets]
+}
+
 proc limit_violations {} {
     global report_dir
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_drv.rpt
@@ -218,13 +282,16 @@ proc limit_violations {} {
 
 # Repair what still fails on the extracted layout, in rounds routed and extracted again
 set round 0
-while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [limit_violations] || $markers)
-       && $round < $eco_rounds} {
+set slow_clocks [slow_clock_pins]
+puts "ECO: [llength $slow_clocks] register clock pins slower than the limit at the typical corner"
+while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [limit_violations] || $markers
+        || [llength $slow_clocks]) && $round < $eco_rounds} {
     incr round
     puts "ECO: round $round"
     hold_start_cells 1
     remove_fillers
     global_route -start_incremental
+    puts "ECO: [repair_clock_slew $slow_clocks] clock nets given a buffer for their slow pins"
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_gate_cloning
     repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_gate_cloning
@@ -239,6 +306,8 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [limit_vio
     set markers [save_final]
     read_extracted_parasitics $final_dir
     report_stage eco_round_$round
+    set slow_clocks [slow_clock_pins]
+    puts "ECO: [llength $slow_clocks] register clock pins slower than the limit at the typical corner"
 }
 
 # Every supply pin must be on its net, and every 1.0 instance where it was
