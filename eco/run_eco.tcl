@@ -110,6 +110,8 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $new_cells] new instances placed"
 
 # Route the nets of the new cells, of moved pins and of removed cells again
+# Timing waits for the extracted layout: estimates from the global routes differ from the extracted
+# 1.0 wires, and hold repair on them had put delay cells into 1.0 paths, the merger read among them.
 set nets [touched_nets $new_cells]
 foreach name $eco_touched_nets {
     set net [$block findNet $name]
@@ -123,25 +125,6 @@ file delete $report_dir/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
 report_stage eco_global_route
-
-# Repair the new paths on the global routes
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_gate_cloning
-detailed_placement
-check_placement
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $start_status [$inst getName]] && ![[$inst getMaster] isFiller]} {
-        lappend new_cells [$inst getName]
-    }
-}
-destroy_wires [touched_nets $new_cells]
-file delete $report_dir/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-estimate_parasitics -global_routing
-report_stage eco_global_route_repair
 
 # Stop on overflow
 set overflow 0
@@ -281,6 +264,7 @@ proc limit_violations {} {
 }
 
 # Repair what still fails on the extracted layout, in rounds routed and extracted again
+# Repair aims at a slack of 0, so that paths of 1.0 that meet timing get no new cells.
 set round 0
 set slow_clocks [slow_clock_pins]
 puts "ECO: [llength $slow_clocks] register clock pins slower than the limit at the typical corner"
@@ -293,8 +277,9 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [limit_vio
     global_route -start_incremental
     puts "ECO: [repair_clock_slew $slow_clocks] clock nets given a buffer for their slow pins"
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_gate_cloning
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_gate_cloning
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_gate_cloning
+    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_buffer_removal -skip_cell_moves -skip_placing_again \
+        -skip_gate_cloning
     puts "ECO: [pad_hold_endpoints] delay cells in front of hold endpoints that repair left"
     detailed_placement
     check_placement

@@ -534,7 +534,8 @@ def check_timing(views, top, out, modes, corners, layout, tolerance, kit):
         return
     with open(report_path) as report:
         inputs = json.load(report).get("inputs", {})
-    layouts = [value for key, value in inputs.items() if key.endswith(f"final/{top}.def")]
+    # The run of a changed layout also read the start layout, so match the path itself
+    layouts = [value for key, value in inputs.items() if os.path.normpath(key) == os.path.normpath(layout)]
     if layouts != [digest(layout)]:
         fail(f"the sign-off run in {out} is of another layout than {layout}")
 

@@ -154,6 +154,8 @@ names = ["cluster0_data[53]", "cluster0_data[54]", "cluster0_data[55]", "cluster
 reason = "bits 63 to 53 of a cluster word are zero and ignored by the block"
 
 # Bounds of the change on the 1.0 layout
+# No 1.0 cell moves or changes size. The cells added are the change's about 460, the 728 spare and tie
+# cells and the repair's buffers; the removed ones are those that the frozen table lists.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -161,3 +163,15 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+[[goal]]
+figure = "cells_removed"
+max = 250
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
