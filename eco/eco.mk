@@ -122,9 +122,15 @@ eco-signoff-checks: $(ECO_DESIGN)
 # The scripts run here directly, because the stage rules of the 1.0 flow would rebuild 1.0 in the ECO's folder.
 ECO_REPORTS = $(ECO_BUILD)/reports
 
+# Never pass the patched RTL to a sub-make: the 1.0 stages' stamps hash RTL_FILES, and the 1.0 flow
+# would run again on the patched RTL in the 1.0 folder.
 eco-checks: eco-layout
-	@$(MAKE) --no-print-directory check-scan check-xprop STITCHED_NETLIST=$(ECO_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) \
-		CHECK_DIR=$(ECO_BUILD)/checks REPORTS=$(ECO_REPORTS) RTL_FILES="$(ECO_RTL)"
+	@echo "== scan shift check, 1.1"
+	@tests/scan/check_scan.sh $(ECO_NETLIST) $(ECO_CHAINS) $(ECO_BUILD)/checks/scan 2>&1 | tee $(ECO_REPORTS)/check_scan.log; \
+		exit $${PIPESTATUS[0]}
+	@echo "== reset X-propagation check, 1.1"
+	@RTL_FILES="$(ECO_RTL)" tests/xprop/check_xprop.sh $(ECO_NETLIST) $(ECO_BUILD)/checks/xprop 2>&1 \
+		| tee $(ECO_REPORTS)/check_xprop.log; exit $${PIPESTATUS[0]}
 	@echo "== floorplan checks, scan items, 1.1"
 	@BUILD_DIR=$(ECO_BUILD) CHECK_DEF=$(ECO_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_ITEMS=scan \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(ECO_REPORTS)/check_floorplan.log \
