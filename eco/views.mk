@@ -46,7 +46,7 @@ eco-views: $(ECO_VIEW_LIBS) $(ECO_VIEW_LAYOUT)
 # Views against the notes, the 1.0 abstract, the sign-off run of the changed layout and the 1.1 RTL
 eco-check-views: $(ECO_VIEW_LIBS) $(ECO_VIEW_LAYOUT)
 	@echo "== view check 1.1"
-	@RTL_FILES="$(ECO_RTL)" EQUIVALENCE_ECO=1 $(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --notes doc/integration.rst \
+	@RTL_FILES="$(ECO_RTL)" $(PYTHON) scripts/check_views.py --views $(ECO_VIEWS_DIR) --notes doc/integration.rst \
 		--reference-lef $(ECO_REFERENCE_LEF) --signoff $(ECO_VIEWS_SIGNOFF) --def $(ECO_DEF) \
 		--kit-liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib --modes $(VIEW_MODES) --corners $(CORNERS) \
 		--equivalence $(EQUIVALENCE_RUN) --build $(ECO_BUILD) --equivalence-log $(ECO_REPORTS)/check_views_equiv.log \
