@@ -16,16 +16,16 @@ vertex_selector,timed_endpoints,35322
 vertex_selector,wire_length_um,2.28677e+06
 vertex_selector_eco,bench_decision_latency,175
 vertex_selector_eco,bench_pair_rate,1000
-vertex_selector_eco,cell_area_um2,754544
+vertex_selector_eco,cell_area_um2,754821
 vertex_selector_eco,core_area_um2,2.44859e+06
 vertex_selector_eco,die_area_um2,2.52141e+06
-vertex_selector_eco,excepted_endpoints,22726
+vertex_selector_eco,excepted_endpoints,22705
 vertex_selector_eco,exceptions,17
-vertex_selector_eco,hold_slack_ns,0.051314
+vertex_selector_eco,hold_slack_ns,0.042432
 vertex_selector_eco,max_delays_ns,48.317
 vertex_selector_eco,period_ns,8.317
-vertex_selector_eco,power_mw,38.8422
-vertex_selector_eco,setup_slack_ns,0.359888
+vertex_selector_eco,power_mw,38.824
+vertex_selector_eco,setup_slack_ns,0.365121
 vertex_selector_eco,synth_cells,32702
-vertex_selector_eco,timed_endpoints,35687
-vertex_selector_eco,wire_length_um,2.36217e+06
+vertex_selector_eco,timed_endpoints,35666
+vertex_selector_eco,wire_length_um,2.36281e+06
