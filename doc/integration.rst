@@ -284,3 +284,91 @@ anywhere on TopMetal2.
 The block holds filler cells but no metal fill, and its metal density was
 not checked. Your fill must cover the block's area on every metal layer, and
 your density check must include it.
+
+Spare cells
+-----------
+
+Release 1.1 adds 56 groups of spare cells, so that a fix after the masks can
+be made in the metal layers alone. Each group holds ten cells, chosen from
+what the control logic and the lane use most, and three tie cells:
+
+=====================  =====  ==========================================
+Cell                   Count  Use
+=====================  =====  ==========================================
+``sg13g2_inv_1``       2      Inverters
+``sg13g2_nand2_1``     1      NAND
+``sg13g2_nor2_1``      1      NOR
+``sg13g2_a21oi_1``     1      AND-OR-invert
+``sg13g2_o21ai_1``     1      OR-AND-invert
+``sg13g2_a22oi_1``     1      Two-way select, the netlist's usual mux
+``sg13g2_mux2_1``      1      2:1 mux, an enable in front of the flop
+``sg13g2_buf_2``       1      Buffer
+``sg13g2_dfrbpq_1``    1      Flop with reset, not on any scan chain
+``sg13g2_tielo``       3      Tie cells that hold every spare input low
+=====================  =====  ==========================================
+
+The 560 spare cells are 1.8% of the block's 31,100 logic cells, and with their
+168 tie cells they are not counted in the standard-cell figure. Every
+instance is named ``spare_gNN_KIND_N`` (ties ``spare_gNN_tielo_N``), its
+inputs are tied low and its outputs are open, so a fix can find and rewire
+them by name. The groups stand on a triangular grid of 175 um pitch, and 85%
+of the logic cells have a group within 100 um. The groups keep out of the
+lane's bit-slice columns, the padded multiplier band, the strips at queue
+bank 1 and the fan-out of ``merger_read``. The merger channel between the
+queue banks therefore has one group at its west end, 850 um from the farthest
+logic cell at the channel's east end. A fix there must use longer wires or
+that group.
+
+Changes in 1.1
+--------------
+
+Release 1.1 adds the ``E_MIN`` register at 0x1C and the minimum cluster
+energy of the neutral list (see *Vertex selector interface*), and the spare
+cells above. It was made as a change on the routed 1.0 layout. The outline,
+the pins and their order, the supply straps and the feed points are those of
+1.0, and no 1.0 cell moved. What you must take again:
+
+=====================================  ==================================================
+View                                   Change
+=====================================  ==================================================
+Netlist and SPEF                       57 new flops, one clock gate, the change's logic,
+                                       the spare groups and their ties
+Timing views                           New arcs of the same pins, written again for
+                                       every mode and corner
+Abstract                               Same pins and obstructions, new antenna figures
+                                       on the pin listed below
+Scan chains                            New lengths and order (below), so generate the
+                                       scan patterns again
+GDS                                    New cells and wires inside the outline
+=====================================  ==================================================
+
+The change added loads behind input pins such as ``ahb_hwdata[13:0]``, and
+the router rebuilt the wires of some nets near the pins. Only one pin's
+antenna figures changed, so take the 1.1 abstract's figures for it (1.0 in
+parentheses):
+
+==================  ==========================================================
+Pin                 Change from 1.0
+==================  ==========================================================
+``fabric_rst_n``    Gate area 0.3939 um2 (0.9386), largest Metal5 area ratio 45.4
+                    (18.8), largest side-area ratio 206.2 (85.8)
+==================  ==========================================================
+
+The new flops are full-scan. The 28 flops on ``fabric_clk`` go into chain 7,
+and the 29 on ``core_clk`` are spread over chains 0 to 6:
+
+==========  ==============  =====
+Chains      Clock           Flops
+==========  ==============  =====
+0, 1, 6     ``core_clk``    839
+2, 3, 4, 5  ``core_clk``    840
+7           ``fabric_clk``  524
+==========  ==============  =====
+
+The 42 new flops behind 1.0 clock gates hang on new buffers one level above
+the gates' leaves, and the 14 ``E_MIN`` flops on the new gate and its two
+buffers. They come later than the 1.0 flops, so the insertion delay of
+``core_clk`` at slow is now 1.482 / 1.588 / 1.909 ns (least, mean, most) and
+its skew 0.416 ns by the sign-off run, against 1.468 / 1.574 / 1.718 ns and
+0.242 ns in 1.0. The mean at the block's ports is almost unchanged, and the
+SRAM clock pins move by less than 5 ps.

@@ -9,42 +9,56 @@ word a frame for the level-1 decision merger. It has about 31,000 standard
 cells, one solver lane and six single-port SRAMs, with an AHB-Lite port for
 windows, constants and counters.
 
-![Routed layout](runs/release_1_0.png)
+![Routed layout of release 1.1](runs/release_1_1.png)
 
-Release 1.0 is commit 7699881, tagged `v1.0`. `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of it ended in **SIGNOFF PASS**
-(30 passed) with the release bars, after a record run at commit b004b66, and
-the project's own checks passed (see `runs/2026-12-23-release-1-0.rst`). The
-RTL is frozen at commit 3e55854.
+Release 1.1 adds the minimum cluster energy `E_MIN` (register 0x1C) and 56
+groups of spare cells, as an engineering change on the routed layout of
+release 1.0: the outline, pins, supply straps and the place of every 1.0 cell
+stand. The change's RTL, testbench, model and documents are the patch
+`eco/e_min.patch`, which make applies to a copy of the 1.0 sources, and the
+layout change is the script `eco/run_eco.tcl` on the 1.0 database. `make
+signoff` signs off 1.0 and then 1.1.
+
+| Release | Commit | Record run | Release run | Content |
+|---|---|---|---|---|
+| 1.0 | 7699881 | b004b66, SIGNOFF PASS (`runs/2026-12-23-release-1-0.rst`) | 7699881, SIGNOFF PASS | The block |
+| 1.1 | the commit that adds `runs/2026-12-23-release-1-1.rst` | 6294f16 (figures in b99c41b), SIGNOFF PASS | that commit, in a clean clone (lines in the record) | `E_MIN` and spare cells, as a change on the 1.0 layout |
+
+Tags do not reach the landed repository, so the table names each release by
+its commit.
+The RTL of 1.0 is frozen at commit 3e55854, and 1.1 changes it only through
+the patch.
 
 ## Targets and results
 
-The run column names the run record in `runs/` and the commit that the figure
-was measured at. "Release 1.0" is the record `2026-12-23-release-1-0`: its
-record run at b004b66, whose layout the release run at 7699881 (`v1.0`)
-rebuilt exactly, with every recorded figure within its bar.
+The run column names the run record in `runs/` and the commit. "Release 1.0"
+is the record `2026-12-23-release-1-0` (record run at b004b66, release run
+at 7699881), and "release 1.1" the record `2026-12-23-release-1-1` (record
+run at 6294f16). Figures that 1.1 did not measure again name the 1.0 run.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | release 1.0, b004b66 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | release 1.0, b004b66 |
-| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns at slow by the project check, setup slack +0.369 ns | release 1.0, b004b66 |
-| Candidate and decision outputs, setup at slow | slack >= 0 with 5.41 ns outside | +1.302 ns (`merger_candidate[14]`) | release 1.0, b004b66 |
-| Scan shift and capture at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup, +0.094 ns hold | release 1.0, b004b66 |
-| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | release 1.0, b004b66 |
-| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | release 1.0, b004b66 |
-| Pair issue to candidate write | <= 20 cycles | 9 in the lane, measured over 3304 and 5400 candidates | lane-latency, ef7d041 |
-| Standard cells, no buffers or ties | about 31,000 | 31,100 | release 1.0, b004b66 |
-| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 (2001.12 x 1260.00 um) | release 1.0, b004b66 |
-| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan, 52.3% by the floorplan check (see below) | release 1.0, b004b66 |
-| Global routing overflow at four placer seeds | none | 0, 0, 0, 0 tracks | route-margin, c4f4c4e |
-| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | release 1.0, b004b66 |
-| Static IR drop per rail, typical, at 312 and 324 feed points | <= 3% | 0.12% | release 1.0, b004b66 |
-| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | release 1.0, b004b66 |
-| Antennas, stricter copy of the kit's deck | no marker | 0 markers | release 1.0, b004b66 |
-| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | release 1.0, b004b66 |
-| DRC and LVS, IHP decks | clean | clean (SRAMs as black boxes) | release 1.0, b004b66 |
-| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | release 1.0, b004b66 |
+| Target | Specification | 1.0 | 1.1 | Run, commit of 1.1 |
+|---|---|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | release 1.1, 6294f16 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | release 1.1, 6294f16 |
+| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | release 1.1, 6294f16 |
+| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | release 1.1, 6294f16 |
+| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | release 1.1, 6294f16 |
+| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | release 1.1, 6294f16 |
+| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | lane-latency, ef7d041 |
+| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | release 1.1, 6294f16 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | release 1.1, 6294f16 |
+| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | release 1.1, 6294f16 |
+| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | release 1.1, 6294f16 |
+| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | release 1.0, b004b66 |
+| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | release 1.1, 6294f16 |
+| Global routing overflow | none | 0 at four seeds | 0 after the change | release 1.1, 6294f16 |
+| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | release 1.1, 6294f16 |
+| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | release 1.1, 6294f16 |
+| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | release 1.1, 6294f16 |
+| Antennas, sign-off check | no violation | none | none | release 1.1, 6294f16 |
+| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 | release 1.0, b004b66 |
+| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | release 1.1, 6294f16 |
+| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | release 1.1, 6294f16 |
 
 The starting utilization is 53.1% as the floorplan builds it, after the scan
 swap: the outline was set at 53% for the settings' 328 rows, and the floorplan
@@ -61,39 +75,71 @@ design. `make lane-latency` runs it in CI.
 
 The block is one level, so no flat timing across a hierarchy is needed.
 
+## Release 1.1
+
+Release 1.1 was signed off with `signoff/vertex_selector_eco.toml`, which
+includes the same locked limits as 1.0 and a `[frozen]` table with the 1.0
+layout as its start. Its record run (working build at 6294f16, figures
+committed in b99c41b) ended in **SIGNOFF PASS** (30 passed) and the
+project's own checks passed on the changed netlist and layout: the scan shift
+through all eight chains, the scan items of the floorplan check, the reset
+X-propagation check, the bit-slice sites, the merger path and the view check,
+which proves the netlist view equal to the patched RTL and finds the
+abstract's pins and obstructions unchanged from 1.0. The release run's lines
+are in `runs/2026-12-23-release-1-1.rst`. The 1.0 configuration still passes
+on the 1.0 layout, which the flow rebuilds exactly (DEF sha256 5a615b59...).
+
+The change adds 463 cells (57 flops, one clock gate, 6 clock buffers and the
+change's logic), removes 242 cells of the 1.0 HRDATA read multiplexer and
+neutral list write logic, which the frozen table lists with their reason, and
+adds the spare groups. No 1.0 cell moved or changed size.
+
+The 1.1 testbench's `tb/README.rst`, as the patch leaves it, lists the
+surviving mutants and what was tried for each. The smoke run gave 70
+candidates in Verilator and 73 in the team's simulator because several
+random draws were arguments of one call, whose order of evaluation
+SystemVerilog leaves open and the two simulators take in opposite orders. The
+cause was in the testbench, not in the RTL, so 1.0 has no design fault from
+it. The 1.1 testbench makes every draw a statement of its own, and both
+simulators now give the same figures.
+
+Open, and written down in the run record and the documents:
+
+- The clock skew rose from 0.242 to 0.416 ns, and hold at fast from +0.094 to
+  +0.042 ns. The 42 new flops behind 1.0 clock gates hang on buffers one level
+  above the gates' leaves and arrive up to 0.32 ns after the latest 1.0 flop.
+  Copies of the gates gave 0.240 ns, but the equivalence checker could not
+  relate the copies to the RTL. The `clocks` check passes.
+- Over all modules 2 mutants survive and in control logic 3 (bars pass).
+- The structure check takes the spare cells without an allowance, and it
+  fails an `[[allow]]` entry for them ("names that match no finding"), so the
+  configuration lists none.
+- 85% of the logic cells, not all, have a spare group within 100 um, and the
+  east end of the merger channel is 850 um from the group at its west end.
+- The stricter antenna deck and the lane latency checker were not run on
+  1.1, and the placer seeds were not tried again.
+
 ## Release 1.0
 
-Signed off: commit 7699881, tagged `v1.0`, by the release run above, with
-`runs/signoff.csv` recorded at b004b66 from the same layout. In the release
-run the sign-off command leaves out the kit's extra DRC rules, as it does for
-every release of over 10,000 cells; the record run ran them and passed.
+Signed off: commit 7699881 by the release run of the record
+`runs/2026-12-23-release-1-0.rst`, with `runs/signoff.csv` recorded at
+b004b66 from the same layout. In a release run the sign-off command leaves out
+the kit's extra DRC rules, as it does for every release of over 10,000 cells;
+the record runs of both releases ran them and passed.
 
 Closed for this release: the IR drop is judged by the sign-off command at the
-chip's strap crossings, and the project's own IR script is retired; `scan_en`
-is timed in the `shift` mode; the abstract carries antenna figures on every
-pin, and the stricter antenna deck found nothing on the final GDS; global
-routing has no overflow at four placer seeds; the clock tree is built on wire
-estimates taken from the extraction, which took the skew from 0.406 to
-0.242 ns and the merger read path from 3.09 to 2.83 ns; the lane latency is
-measured in the bench; timing views exist for both modes, and every view is
-checked against the integration notes, the sign-off run and the RTL.
+chip's strap crossings; `scan_en` is timed in the `shift` mode; the abstract
+carries antenna figures on every pin, and the stricter antenna deck found
+nothing on the final GDS; global routing has no overflow at four placer
+seeds; the clock tree is built on wire estimates taken from the extraction;
+the lane latency is measured in the bench; timing views exist for both modes,
+and every view is checked against the integration notes, the sign-off run and
+the RTL.
 
-Open: nothing is open in the sign-off command, so `signoff/pending` does not
-exist. Known limits, written down in the run records and documents:
-
-- Four mutants of the draw survive (lost resets of flops that a legal reset
-  always clears, an early reset release, a clock gate on the inverted clock,
-  and a decision flag that no port sequence reaches). The mutant bars pass,
-  with one mutant to spare over all modules. `tb/README.rst` lists them.
-- The merger read path has 0.077 ns left of its 2.9 ns share at slow, and
-  the view check's worst input differs from sign-off by 50 ps, its tolerance.
-- The clock skew of 0.242 ns stands; the latest registers are those of the
-  queue and decision unit in the merger channel.
-
-Not checked: metal density (the block has no fill), the inside of the SRAMs
-(black boxes for DRC and LVS), the scan capture cycle in simulation (only
-shift is simulated, capture is timed), and detailed routing at the three other
-placer seeds.
+Not checked in either release: metal density (the block has no fill), the
+inside of the SRAMs (black boxes for DRC and LVS), and the scan capture cycle
+in simulation (only shift is simulated, capture is timed). Nothing is open in
+the sign-off command, so `signoff/pending` does not exist.
 
 ## Using the repository
 
@@ -106,10 +152,12 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, and the early sign-off of the placed design |
+| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, and the model tests and source checks of the patched 1.1 sources |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check |
+| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0 and then for 1.1 (`make eco`) |
+| `make eco` | The 1.1 change: patched sources, synthesis, netlist difference, layout change, GDS, picture, sign-off, view check and the project's checks on 1.1 |
+| `make eco-sources`, `make eco-signoff-checks` | The patched copy of the sources, and its lock, design, bench, coverage and mutant checks (in CI) |
 | `make route-margin` | Global routing from placer seeds 1 to 4, each in `build/seeds/` |
 | `make antenna-strict` | The kit's antenna deck in a stricter copy, on the final GDS |
 | `make feed-points` | The feed points of the IR analysis, written from the floorplan settings |
@@ -131,6 +179,7 @@ integration notes.
 | `tests/` | Model tests, generated cases, scan and reset checks, simulation models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
-| `signoff/` | Sign-off configuration, locked limits and the generated feed points |
+| `eco/` | The 1.1 change: the patch, the netlist difference, the layout script, the spare groups and their make rules |
+| `signoff/` | Sign-off configurations of 1.0 and 1.1, locked limits, the generated feed points and frozen table |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
