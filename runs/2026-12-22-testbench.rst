@@ -36,5 +36,7 @@ Third      10 of 10       1000        175
 =========  =============  ==========  ===============
 
 The third run is commit a234975. Mutants were drawn next (25 of 30 caught over
-all modules, 85% needed); the survivors and the tests that answer them are in
-the README.
+all modules, 85% needed). Neither the README nor ``tb/README.rst`` of 1.0
+listed the survivors, as this record had said; the testbench of release 1.1
+(``tb/README.rst`` in the patch ``eco/e_min.patch``) lists them with what was
+tried for each.

@@ -188,3 +188,34 @@ Open and not checked
   other placer seeds.
 - Mutants: 5 and 7 over all modules, 97, 102 and 104 in control logic
   survive; the 1.1 testbench's ``tb/README.rst`` says what was tried.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit b398605,
+which adds this record and the README, with an empty build folder, took
+20 minutes (10:18 to 10:38). It rebuilt 1.0 from synthesis to GDS (final DEF
+sha256 5a615b59..., as recorded), signed it off with the release bars, and
+then made the change again on it, with the same edits and the same 1.1 DEF as
+the record run (sha256 0d968513...). In a release run the sign-off command
+leaves out the kit's extra DRC rules; the record run ran them and passed.
+Lines of the run::
+
+    SIGNOFF PASS vertex_selector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS views agree with the integration notes and the sign-off run
+    PASS build/vertex_selector/final/vertex_selector.def is the 1.0 layout (sha256 5a615b5934a3...)
+    PASS  frozen       6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS vertex_selector_eco: 31 passed; not applicable: rebuilt, levels, faults
+    Netlist: Equivalence exit code 0, log in build/eco/vertex_selector/reports/check_views_equiv.log
+    PASS views agree with the integration notes and the sign-off run
+    PASS scan shift: 8 chains, 7232 bits checked
+    PASS reset X-propagation: 7 control outputs known from the end of reset
+    PASS scan_balance: core chain lengths 839 839 840 840 840 840 839
+    PASS bitslice: 904 lane registers within 5.0 um of their sites
+    PASS merger_budget: longest delay in the block 2.832 ns, share 2.907 ns at the slow corner
+    PASS signoff/vertex_selector_eco.frozen.toml follows the edit report
+
+CI (``.ci/run`` on a clean clone of b398605) passed in about 7 minutes.

@@ -28,6 +28,7 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-release-1-0``       7699881  SIGNOFF PASS, --release       +0.369 (s/o)    0    +0.094 (s/o)      0           0               1386234
 ``2026-12-23-release-1-1``       e5d1765  1.1 SIGNOFF PASS, --record    +0.360 (s/o)    0    +0.051 (s/o)      0           0               1401266
 ``2026-12-23-release-1-1``       6294f16  1.1 SIGNOFF PASS, --record    +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
+``2026-12-23-release-1-1``       b398605  1.0, 1.1 PASS, --release      +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,

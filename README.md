@@ -22,10 +22,10 @@ signoff` signs off 1.0 and then 1.1.
 | Release | Commit | Record run | Release run | Content |
 |---|---|---|---|---|
 | 1.0 | 7699881 | b004b66, SIGNOFF PASS (`runs/2026-12-23-release-1-0.rst`) | 7699881, SIGNOFF PASS | The block |
-| 1.1 | the commit that adds `runs/2026-12-23-release-1-1.rst` | 6294f16 (figures in b99c41b), SIGNOFF PASS | that commit, in a clean clone (lines in the record) | `E_MIN` and spare cells, as a change on the 1.0 layout |
+| 1.1 | b398605 | 6294f16 (figures in b99c41b), SIGNOFF PASS (`runs/2026-12-23-release-1-1.rst`) | b398605, SIGNOFF PASS for 1.0 and 1.1 | `E_MIN` and spare cells, as a change on the 1.0 layout |
 
-Tags do not reach the landed repository, so the table names each release by
-its commit.
+The repository carries no tags, so the table names each release by its
+commit.
 The RTL of 1.0 is frozen at commit 3e55854, and 1.1 changes it only through
 the patch.
 
@@ -85,8 +85,11 @@ project's own checks passed on the changed netlist and layout: the scan shift
 through all eight chains, the scan items of the floorplan check, the reset
 X-propagation check, the bit-slice sites, the merger path and the view check,
 which proves the netlist view equal to the patched RTL and finds the
-abstract's pins and obstructions unchanged from 1.0. The release run's lines
-are in `runs/2026-12-23-release-1-1.rst`. The 1.0 configuration still passes
+abstract's pins and obstructions unchanged from 1.0. The release run, `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of b398605, ended in
+**SIGNOFF PASS** for 1.0 (30 passed) and for 1.1 (31 passed, record within
+its bars) and rebuilt both layouts exactly; its lines are in
+`runs/2026-12-23-release-1-1.rst`. The 1.0 configuration still passes
 on the 1.0 layout, which the flow rebuilds exactly (DEF sha256 5a615b59...).
 
 The change adds 463 cells (57 flops, one clock gate, 6 clock buffers and the
