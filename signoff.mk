@@ -8,9 +8,9 @@ SIGNOFF_FLAGS  ?=
 
 .PHONY: ci model-test signoff-checks signoff-early signoff own-checks lane-latency path-classes
 
-# Run what CI runs, for 1.0 and for the sources of the 1.1 change
+# Run what CI runs, for 1.0 and for the sources of the 1.1 and 1.2 changes
 ci: model-test check-feed-points signoff-checks lane-latency ci-flow check-scan check-xprop signoff-early \
-	eco-model-test eco-signoff-checks
+	eco-model-test eco-signoff-checks metal-model-test metal-signoff-checks
 
 # Check the reference model
 model-test:
@@ -47,13 +47,14 @@ lane-latency:
 # Run the project's own checks on the routed design
 own-checks: check-scan check-xprop check-bitslice check-floorplan
 
-# Build everything and run the whole sign-off, of 1.0 and then of the 1.1 change on it
+# Build everything and run the whole sign-off, of 1.0, then of the 1.1 change on it and of the 1.2 change on that
 signoff: ci-flow layout own-checks
 	@echo "== sign-off"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 	@$(MAKE) --no-print-directory path-classes
 	@$(MAKE) --no-print-directory check-views
 	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory metal
 
 # Worst paths by class from the last sign-off run
 path-classes:

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Patched copy of the sources
 
-"""Copy the 1.0 sources into a folder, apply the change's patch there and write a design file whose
-paths point into that copy."""
+"""Copy the 1.0 sources into a folder, apply the patches of the changes there in order and write a
+design file whose paths point into that copy."""
 
 import argparse
 import json
@@ -16,7 +16,7 @@ SOURCES = ['rtl', 'tb', 'model', 'tests', 'doc', 'design.json']
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('patch', help='patch for patch -p1, from the project root')
+    parser.add_argument('patches', nargs='+', metavar='PATCH', help='patches for patch -p1, from the project root, in order')
     parser.add_argument('folder', help='folder of the patched copy, emptied first')
     parser.add_argument('design', help='design file to write, with paths from the project root')
     args = parser.parse_args()
@@ -33,14 +33,15 @@ def main():
         else:
             shutil.copy2(source, folder / name)
 
-    # Apply the patch, which must fit exactly
-    patch = Path(args.patch).resolve()
-    result = subprocess.run(['patch', '-p1', '--forward', '--batch', '--fuzz=0', '--no-backup-if-mismatch',
-                             '-i', str(patch)], cwd=folder, capture_output=True, text=True)
-    print(result.stdout, end='')
-    if result.returncode != 0 or '.rej' in result.stdout or 'offset' in result.stdout:
-        print(result.stderr, end='', file=sys.stderr)
-        sys.exit(f'FAIL the patch {args.patch} does not apply cleanly to the 1.0 sources')
+    # Apply each patch, which must fit exactly
+    for name in args.patches:
+        patch = Path(name).resolve()
+        result = subprocess.run(['patch', '-p1', '--forward', '--batch', '--fuzz=0', '--no-backup-if-mismatch',
+                                 '-i', str(patch)], cwd=folder, capture_output=True, text=True)
+        print(result.stdout, end='')
+        if result.returncode != 0 or '.rej' in result.stdout or 'offset' in result.stdout:
+            print(result.stderr, end='', file=sys.stderr)
+            sys.exit(f'FAIL the patch {name} does not apply cleanly to the sources before it')
 
     # Point the design file into the copy
     design = json.loads((folder / 'design.json').read_text())
