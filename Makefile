@@ -270,17 +270,24 @@ $(REPORTS)/merger_path_%.rpt: $(BUILD_DIR)/stamps/merger_path.hash
 ANTENNA_DIR  = $(BUILD_DIR)/antenna
 ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
-.PHONY: antenna-strict
+ANTENNA_GDS ?= $(FINAL_GDS)
+
+.PHONY: antenna-strict antenna-strict-run
 antenna-strict: $(FINAL_GDS)
-	@echo "== antennas, stricter deck"
+	@$(MAKE) --no-print-directory antenna-strict-run
+
+# Judge the GDS that ANTENNA_GDS names, in ANTENNA_DIR
+antenna-strict-run:
+	@echo "== antennas, stricter deck, $(ANTENNA_GDS)"
 	@mkdir -p $(ANTENNA_DIR)
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	@cmp -s $(ANTENNA_DECK)/antenna.drc $(ANTENNA_DIR)/strict.drc && { echo "FAIL the deck did not change"; exit 1; } || true
-	@$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL_GDS)) -rd topcell=$(TOP) \
+	@[ -s $(ANTENNA_GDS) ] || { echo "FAIL $(ANTENNA_GDS) is missing"; exit 1; }
+	@$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(TOP) \
 		-rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
 		|| { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
-	@$(PYTHON) scripts/count_markers.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(REPORTS)/antenna_strict.txt; \
+	@$(PYTHON) scripts/count_markers.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/antenna_strict.txt; \
 	exit $${PIPESTATUS[0]}
 
 # Lane registers at their sites after routing, checked on every run

@@ -29,18 +29,22 @@ signoff-early: $(PLACE_DEF)
 
 # Measure the lane's pair-to-candidate latency in the sustained-frame and queue runs
 # The sign-off bench runs without the checker that this needs, so the simulator runs them here.
+# LANE_ROOT names a patched copy of the sources to measure a later release.
 LANE_LATENCY_RUNS = workload queue
+LANE_ROOT ?= .
+LANE_REPORTS ?= $(REPORTS)
 
 lane-latency:
-	@echo "== lane latency"
-	@mkdir -p $(REPORTS)
+	@echo "== lane latency, sources in $(LANE_ROOT)"
+	@mkdir -p $(LANE_REPORTS)
 	@for test in $(LANE_LATENCY_RUNS); do \
-		$(SIMULATE) tb/bench.f vertex_selector_tb +test=$$test > $(REPORTS)/lane_latency_$$test.log 2>&1; \
+		(cd $(LANE_ROOT) && $(CURDIR)/$(SIMULATE) tb/bench.f vertex_selector_tb +test=$$test +case_root=tests/cases) \
+			> $(LANE_REPORTS)/lane_latency_$$test.log 2>&1; \
 		status=$$?; \
-		grep -h 'BENCH lane latency:' $(REPORTS)/lane_latency_$$test.log | sed "s/^/$$test: /"; \
-		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(REPORTS)/lane_latency_$$test.log \
-			|| ! grep -q 'BENCH lane latency:' $(REPORTS)/lane_latency_$$test.log; then \
-			tail -5 $(REPORTS)/lane_latency_$$test.log; exit 1; \
+		grep -h 'BENCH lane latency:' $(LANE_REPORTS)/lane_latency_$$test.log | sed "s/^/$$test: /"; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(LANE_REPORTS)/lane_latency_$$test.log \
+			|| ! grep -q 'BENCH lane latency:' $(LANE_REPORTS)/lane_latency_$$test.log; then \
+			tail -5 $(LANE_REPORTS)/lane_latency_$$test.log; exit 1; \
 		fi; \
 	done
 

@@ -147,6 +147,20 @@ metal-checks: metal-layout
 	done
 	@$(MAKE) --no-print-directory check-metal-frozen
 
+# The stricter antenna deck and the lane latency checker, on 1.1 and on 1.2
+.PHONY: eco-antenna-strict metal-antenna-strict eco-lane-latency metal-lane-latency
+eco-antenna-strict: $(ECO_GDS)
+	@$(MAKE) --no-print-directory antenna-strict-run ANTENNA_GDS=$(ECO_GDS) ANTENNA_DIR=$(ECO_BUILD)/antenna
+
+metal-antenna-strict: $(METAL_GDS)
+	@$(MAKE) --no-print-directory antenna-strict-run ANTENNA_GDS=$(METAL_GDS) ANTENNA_DIR=$(METAL_BUILD)/antenna
+
+eco-lane-latency: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory lane-latency LANE_ROOT=$(ECO_SRC) LANE_REPORTS=$(ECO_REPORTS)
+
+metal-lane-latency: $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory lane-latency LANE_ROOT=$(METAL_SRC) LANE_REPORTS=$(METAL_REPORTS)
+
 METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 metal-signoff: metal-layout $(METAL_GDS) $(METAL_PICTURE)

@@ -231,7 +231,7 @@ def main():
 
     widths, vias, macros, order = read_lef(args.lef)
     held = set(order[order.index(args.held_from):])
-    print(f'Metal: layers held {", ".join(layer for layer in order if layer in held and layer.startswith(("Metal", "Via", "Top")))}')
+    print(f'Metal: layers whose wires are never trimmed {", ".join(layer for layer in order if layer in held and layer.startswith(("Metal", "Via", "Top")))}')
     layout = Layout(args.layout)
     print(f'Metal: {len(layout.components)} components, {len(layout.nets)} nets in {args.layout}')
 
