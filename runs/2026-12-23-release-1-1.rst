@@ -27,11 +27,12 @@ macro and port, and finds 59 sinks of 1.0 that change and 174 new ones. It
 re-drove one 1.0 net (the veto's ``append``, three loads) with the new logic,
 and copied the cones that still differed from the new synthesis: the read
 multiplexer of ``HRDATA[13:0]``, which now also selects ``E_MIN``, and the
-registers of the configuration path. The new flops behind a 1.0 clock gate
-get copies of that gate, each with a buffer for up to 8 flops, hung two tree
-levels above the nearest leaf, so that the 1.0 tree keeps its loads. The new
-flops are stitched into the chain of their clock, after the nearest flop, the
-core-clock flops into the shortest chains.
+registers of the configuration path. In the signed-off layout the new flops
+behind a 1.0 clock gate hang on new buffers, each for up to 8 flops, one
+level above that gate's leaves on the gate's own tree, so that the 1.0 leaves
+keep their loads. Copies of the gates, which earlier runs used, are described
+below. The new flops are stitched into the chain of their clock, after the
+nearest flop, the core-clock flops into the shortest chains.
 
 Runs that decided something
 ---------------------------
