@@ -66,8 +66,7 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ex
 save_image -area $area -width 1000 $build_dir/final/$top.png
 puts "Picture: saved $build_dir/final/$top.png"
 
-# Show the wires of the change's corner too
-gui::set_display_controls "Layers/*" visible true
+# Show the cells of the change's corner too
 gui::set_display_controls "Instances/StdCells/*" visible true
-save_image -area {780 0 940 280} -width 800 $build_dir/final/${top}_change.png
+save_image -area {690 0 1110 300} -width 1000 $build_dir/final/${top}_change.png
 puts "Picture: saved $build_dir/final/${top}_change.png"
