@@ -29,3 +29,18 @@ vertex_selector_eco,setup_slack_ns,0.365121
 vertex_selector_eco,synth_cells,32702
 vertex_selector_eco,timed_endpoints,35666
 vertex_selector_eco,wire_length_um,2.36281e+06
+vertex_selector_metal,bench_decision_latency,175
+vertex_selector_metal,bench_pair_rate,1000
+vertex_selector_metal,cell_area_um2,754821
+vertex_selector_metal,core_area_um2,2.44859e+06
+vertex_selector_metal,die_area_um2,2.52141e+06
+vertex_selector_metal,excepted_endpoints,22705
+vertex_selector_metal,exceptions,17
+vertex_selector_metal,hold_slack_ns,0.042433
+vertex_selector_metal,max_delays_ns,48.317
+vertex_selector_metal,period_ns,8.317
+vertex_selector_metal,power_mw,38.8256
+vertex_selector_metal,setup_slack_ns,0.365111
+vertex_selector_metal,synth_cells,32786
+vertex_selector_metal,timed_endpoints,35666
+vertex_selector_metal,wire_length_um,2.36384e+06
