@@ -7,7 +7,10 @@ kit's data. A second review of the plan added cases R2-1 to R2-4, and cases
 DR-14 to DR-16 were found while the specification was written. Cases R5-1 to
 R5-5 come from a review of the plan of release 1.1, which adds the minimum
 cluster energy ``E_MIN`` and spare cells as an engineering change on the
-routed 1.0 layout. Each row gives
+routed 1.0 layout. Cases R6-1 to R6-3 come from reading release 1.1, and R7-1
+to R7-3 from a review of the plan of release 1.2, which adds the read-only
+``ID`` register from the 1.1 spare cells by a change of the metal layers
+alone. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The results of
 those runs are in the README and in ``runs/``.
@@ -146,3 +149,33 @@ those runs are in the README and in ``runs/``.
      - minor
      - Spare groups keep out of the bit-slice columns, the multiplier bands, both strips at queue bank 1 and the fan-out of ``merger_read``. One group stands at the west end of the merger channel.
      - ``make merger-path`` and global routing of the 1.1 layout
+   * - R6-1
+     - The 1.1 run record said that the new flops behind a 1.0 clock gate hang on copies of that gate, while the signed-off layout hangs them on branch buffers of the gate's own tree.
+     - minor
+     - The record now describes the branch buffers, and the gate copies only as the earlier runs that used them.
+     - 1.1 run record
+   * - R6-2
+     - The stricter antenna deck and the lane latency checker had not been run on 1.1.
+     - minor
+     - Both run on the 1.1 and 1.2 layouts and sources (``eco-antenna-strict``, ``metal-antenna-strict``, ``eco-lane-latency``, ``metal-lane-latency``).
+     - 1.2 run record
+   * - R6-3
+     - A change after the masks could spend the margins of 1.1 unseen: setup, hold at the fast corner, the merger path, the bit-slice sites, skew and IR drop.
+     - serious
+     - The 1.2 run record gives each margin before and after the change.
+     - 1.2 record run and ``metal-checks``
+   * - R7-1
+     - An ID term without the read enable loads 0x102 into ``HRDATA`` on every cycle that has 0x3C on the address and no read, so the equivalence checks and the gate-level bench fail.
+     - serious
+     - The term is the decode of word index 15 ANDed with the read enable of ``HRDATA`` (``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1]``, not ``ahb_hwrite``), taken from the 1.1 net that already carries it, and it selects the ID bits ahead of the flops.
+     - ``config`` (1.2 testbench: ``hsel`` low, IDLE, BUSY, ``hready`` low and a write at 0x3C, each followed by ``HRDATA`` 0), equiv and rtl of the 1.2 sign-off run
+   * - R7-2
+     - The 1.1 testbench checks 0x3C as unmapped, so its ``config`` run, and with it bench, gatesim and mutants, fail on 1.2.
+     - serious
+     - The unmapped checks move to 0x40 to 0xFC, and the ``config`` run checks ``ID`` after a fabric reset, after a write of all ones, at 0x3D to 0x3F and beside the decode neighbours 0x38, 0x34, 0x2C, 0x1C, 0x7C and 0xBC.
+     - ``config`` (1.2 testbench), coverage and mutants of the 1.2 sources
+   * - R7-3
+     - ``ID`` reads 0 on 1.0 and on 1.1, so it cannot tell whether the energy cut exists.
+     - serious
+     - The interface document and the integration notes give the probe: write 1 to ``E_MIN``, read it back without an apply (1.1 returns 1, 1.0 returns 0), and write the old value back.
+     - ``config`` (1.2 testbench runs the probe)

@@ -372,3 +372,108 @@ buffers. They come later than the 1.0 flops, so the insertion delay of
 its skew 0.416 ns by the sign-off run, against 1.468 / 1.574 / 1.718 ns and
 0.242 ns in 1.0. The mean at the block's ports is almost unchanged, and the
 SRAM clock pins move by less than 5 ps.
+
+Changes in 1.2
+--------------
+
+Release 1.2 adds the read-only ``ID`` register at 0x3C, which reads
+0x0000_0102 (major release 1, minor release 2, see *Vertex selector
+interface*). It was made from the 1.1 spare cells by a change of the metal
+layers alone, on the routed 1.1 layout. No cell was added, removed, moved or
+resized, and the outline, the pins and their order, the supply straps, the
+feed points and the scan chains are those of 1.1.
+
+``ID`` alone does not tell 1.0 from 1.1, because both read 0 at 0x3C. To tell
+them apart, write 1 to ``E_MIN`` (0x1C) and read it back without an apply.
+Release 1.1 and later return 1, and 1.0 returns 0. Then write the old value
+back, so that the next apply does not send it.
+
+The change uses 15 spare cells of the two groups nearest the register bank's
+read data:
+
+=======================  ===========================================================
+Spare cell               Function
+=======================  ===========================================================
+``spare_g01_nand2_0``    ``haddr[3]`` and ``haddr[2]`` both 1, inverted
+``spare_g01_a22oi_0``    ``haddr[5]`` and ``haddr[4]`` both 1, inverted
+``spare_g01_nor2_0``     ``haddr[5:2]`` all 1
+``spare_g01_a21oi_0``    A read on the first 64 bytes, from the 1.1 read enable
+``spare_g01_o21ai_0``    Word index 15 in a read, inverted
+``spare_g01_inv_0``      Word index 15 in a read (``id_select``)
+``spare_g01_mux2_0``     ``HRDATA[8]`` to 1 when selected
+``spare_g08_mux2_0``     ``HRDATA[3]`` to its tie input when selected
+``spare_g08_a21oi_0``    ``HRDATA[0]`` with its tie input when selected, inverted
+``spare_g08_inv_0``      ``HRDATA[0]``
+``spare_g08_a22oi_0``    ``HRDATA[2]`` with its tie input when selected, inverted
+``spare_g08_inv_1``      ``HRDATA[2]``
+``spare_g08_nor2_0``     ``id_select`` inverted, next to the register bank
+``spare_g08_nand2_0``    ``HRDATA[1]`` data of 1.1, inverted
+``spare_g08_o21ai_0``    ``HRDATA[1]`` to 1 when selected, by its tie input
+=======================  ===========================================================
+
+Each of the minor release's bits 3:0 passes through a gate whose constant
+input is the net of a tie cell of group 8. A later fix can change those bits
+by metal alone. To set bit 0, 2 or 3 to 1, move that input from the tie net
+to ``id_select``. To set bit 1 to 0, move the ``o21ai`` input ``A2`` from the
+tie net to ``id_select``. Bit 8 is 1 because its mux selects ``id_select``
+itself, so moving that mux input to a tie net clears it. Bits 7:4 and 15:9
+have no gate, and changing them needs more spares.
+
+The spare cells left are:
+
+=====================  =====
+Cell                   Count
+=====================  =====
+``sg13g2_inv_1``       109
+``sg13g2_nand2_1``     54
+``sg13g2_nor2_1``      54
+``sg13g2_a21oi_1``     54
+``sg13g2_o21ai_1``     54
+``sg13g2_a22oi_1``     54
+``sg13g2_mux2_1``      54
+``sg13g2_buf_2``       56
+``sg13g2_dfrbpq_1``    56
+``sg13g2_tielo``       168, all still tying spare inputs
+=====================  =====
+
+The change rewires the spares and cuts the 1.1 wires that led to the moved
+pins, and the router routes the new connections with the 1.1 wires of every
+other net kept. 40 nets changed their wires: the 15 new ones, the 17 whose
+pins the change moves or adds to, 5 neighbours that the router shifted (two
+of them ``core_clk`` branches near the register bank), and the tie nets of
+three distant spare groups, which the router routed again for no reason the
+run shows. These mask layers changed and must be cut again:
+
+==============================  ===================================================
+Mask layers                     Change
+==============================  ===================================================
+Metal1, Via1, Metal2, Via2,     New and cut wires of the change and of the shifted
+Metal3                          neighbours
+Via3, Metal4                    Short Metal4 hops on 12 of those nets, put in by
+                                the router
+Via4, Metal5, TopVia1,          Unchanged, as are all base layers
+TopMetal1, TopVia2, TopMetal2
+==============================  ===================================================
+
+What you must take again:
+
+=====================================  ==================================================
+View                                   Change
+=====================================  ==================================================
+Netlist and SPEF                       New connections of the 15 spares and of the
+                                       ``HRDATA`` bits 0 to 3 and 8
+Timing views                           Written again for every mode and corner, with
+                                       the same arcs
+Abstract                               Unchanged: the same pins, obstructions and
+                                       antenna figures as 1.1
+Scan chains                            Unchanged in length and order, but the new logic
+                                       changes the capture responses, so generate the
+                                       scan patterns again
+GDS                                    New wires inside the outline
+=====================================  ==================================================
+
+The new logic lies between the AHB inputs and the ``HRDATA`` registers on
+``fabric_clk``. Its worst hold slack at the fast corner is +0.303 ns and its
+worst setup slack at the slow corner +5.284 ns, both from the flow's timing of
+the extracted layout. The block's margins are those of 1.1 within 0.001 ns,
+and the insertion delay and skew of both clocks are unchanged.

@@ -30,7 +30,24 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_thread_count $route_threads
 global_route -start_incremental
+file delete $report_dir/metal_congestion.rpt
 global_route -end_incremental -congestion_report_file $report_dir/metal_congestion.rpt
+
+# Stop on overflow, which the router reports in a file only when there is some
+set overflow 0
+if {[file exists $report_dir/metal_congestion.rpt]} {
+    set handle [open $report_dir/metal_congestion.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+    close $handle
+}
+puts "Metal global route: overflow of $overflow tracks"
+if {$overflow > 0} {
+    error "global routing of the change overflows by $overflow tracks"
+}
 detailed_route -output_drc $report_dir/metal_route_drc.rpt -verbose 1
 
 # Every cell where it was, of the same master, and as it was placed

@@ -29,10 +29,12 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-release-1-1``       e5d1765  1.1 SIGNOFF PASS, --record    +0.360 (s/o)    0    +0.051 (s/o)      0           0               1401266
 ``2026-12-23-release-1-1``       6294f16  1.1 SIGNOFF PASS, --record    +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ``2026-12-23-release-1-1``       b398605  1.0, 1.1 PASS, --release      +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
+``2026-12-23-release-1-2``       d22ef10  1.2 SIGNOFF PASS, --record    +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
 5% OCV and the specification's uncertainty. The scan-enable row gives the
 ``shift`` mode's setup slack, and the route-margin rows the range over the
 four seeds at 4 threads. The 1.1 rows are of the change on the 1.0 layout;
-the first had gate copies that the view check could not prove.
+the first had gate copies that the view check could not prove. The 1.2 row
+is of the metal-only change on the 1.1 layout.

@@ -1,0 +1,187 @@
+Release 1.2: the ID register as a metal-only change
+===================================================
+
+Release 1.2 adds the read-only ``ID`` register at 0x3C (0x0000_0102) from the
+1.1 spare cells, by a change of the metal layers alone on the routed 1.1
+layout. The sources are a second patch, ``eco/id_register.patch``, which make
+applies after ``eco/e_min.patch`` to a copy of the sources in
+``build/metal/src``. It changes the RTL (one case arm of the read
+multiplexer), the specification, the interface and register table, the
+testbench and its README. The model has no register map, so it and its tests
+are unchanged. ``rtl/``, ``tb/``, the flow, ``eco/e_min.patch`` and the 1.0
+and 1.1 configurations stay as they are.
+
+The change
+----------
+
+``eco/id_register.edits`` lists the 51 pin connections. The ID term is the
+decode of word index 15 ANDed with the 1.1 net that already carries the read
+enable of ``HRDATA`` (``_02953_``, the inverse of ``hsel & hready &
+htrans[1] & !hwrite``). It selects the ID bits in front of the ``HRDATA``
+registers of bits 0 to 3 and 8:
+
+=========================  ======================================================
+Spares                     Use
+=========================  ======================================================
+Group 1 (817, 79) um       Decode: ``nand2``, ``a22oi``, ``nor2``, ``a21oi``,
+                           ``o21ai``, ``inv_0``, and the ``mux2`` of bit 8
+Group 8 (872, 223) um      Bits 0 to 3: ``mux2`` (bit 3), ``a21oi`` and ``inv_0``
+                           (bit 0), ``a22oi`` and ``inv_1`` (bit 2), ``nor2``,
+                           ``nand2`` and ``o21ai`` (bit 1)
+=========================  ======================================================
+
+Each of bits 3:0 has a gate whose constant input is a tie net of group 8, so
+a later fix can change the minor release by metal alone. The integration
+notes say how.
+
+``eco/metal_base.py`` writes these connections into a copy of the 1.1 DEF,
+keeps the wires of every net that only gains pins, and cuts the wires that
+led to a moved pin back to the first via up to Metal4, as far as the kept
+pins stay joined. ``eco/run_metal.tcl`` reads that DEF, locks every cell, and
+runs the incremental global route and the detailed router with the flow's
+layers (Metal1 to Metal5), then checks that every cell kept its master and
+place. It took 7 s at 8 threads. ``make metal-start`` first checks the 1.1
+final DEF against the 1.1 record (sha256 0d968513...).
+
+Holding more masks
+------------------
+
+The goal was to change no mask above Metal3. Three ways were tried in
+development runs and dropped, with the router's messages in the tools notes:
+
+- Every other net held as fixed special wires, the new connections routed
+  alone and spliced into the DEF. 2 to 16 spare pins had no access point,
+  depending on the spares used, because 1.1 Metal2 wires run over spare pins
+  that the tie cells had reached on Metal1. Spares chosen from nine groups by a
+  pin-access probe of each group still left one to five pins shut in once
+  the other cuts were made, and releasing the nets on those pins moved the
+  failure to their own pins.
+- The change routed with Metal3 as the top layer. The router took every net
+  with Metal4 or Metal5 wires as misrouted and routed 19,706 nets again.
+- The Via3 and higher shapes of every net held as special wires of the same
+  net. The router then took those nets as open (more than 30,000
+  violations).
+
+The change therefore runs with the flow's layers. The router put short
+Metal4 hops into 12 nets, so Via3 and Metal4 change with Metal1 to Metal3.
+Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and
+the frozen table lists them under ``layers``.
+
+Record run
+----------
+
+``make metal METAL_SIGNOFF_FLAGS=--record`` in the working build at commit
+d22ef10 wrote the 1.2 rows of ``runs/signoff.csv`` (committed in f35448d).
+Lines of the sign-off command::
+
+    PASS  lock         1 of 1 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  slack        42 of 42 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  frozen       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1346 s
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS vertex_selector_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The final DEF has sha256 4d72f9e3.... Frozen figures and masks, from the
+sign-off run and ``make check-metal-frozen``:
+
+====================  =====  =====  ===============================================
+Figure                1.2    Goal   Content
+====================  =====  =====  ===============================================
+``cells_added``       0      0
+``cells_removed``     0      0
+``cells_moved``       0      0
+``cells_resized``     0      0
+``nets_rerouted``     40     60     15 new, 17 with moved or added pins, 5 shifted
+                                    neighbours, 3 distant tie nets
+====================  =====  =====  ===============================================
+
+::
+
+    Frozen: shapes changed by layer: Metal1 210, Via1 122, Metal2 512, Via2 119, Metal3 247, Via3 21, Metal4 43
+    Frozen: mask layers changed (7): Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+    Frozen: mask layers left alone (6): Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+
+The shifted neighbours are ``clknet_6_3_0_core_clk``,
+``clknet_7_17__f_core_clk``, ``net24``, ``net5229`` and ``net8471``. The tie
+nets of groups 21, 32 and 51, far from the change, were also routed again;
+the run does not show why.
+
+Margins before and after:
+
+=================================  ===========  ===========  ==============================
+Margin                             1.1          1.2          Run
+=================================  ===========  ===========  ==============================
+Setup at slow                      +0.365 ns    +0.365 ns    sign-off
+Hold at fast                       +0.042 ns    +0.042 ns    sign-off (0.042432, 0.042433)
+New logic, hold at fast            --           +0.303 ns    flow timing, extracted
+New logic, setup at slow           --           +5.284 ns    flow timing, extracted
+Merger read inside the block       2.832 ns     2.832 ns     ``metal-checks`` (2.907 ns)
+Bit-slice sites within 5 um        904 of 904   904 of 904   ``metal-checks``
+Clock skew, ``core_clk`` at slow   0.416 ns     0.416 ns     sign-off
+Port skew                          0.310 ns     0.310 ns     sign-off
+IR drop at the feed points         0.12%        0.12%        sign-off (1.48 mV)
+Power of the workload              38.82 mW     38.83 mW     sign-off, typical
+=================================  ===========  ===========  ==============================
+
+Project checks on 1.2, from ``make metal-checks`` and ``make
+metal-check-views``::
+
+    PASS scan flops: 6401 flops in the netlist, all on the chains, 56 spare flops excluded
+    PASS scan shift: 8 chains, 7232 bits checked
+    PASS reset X-propagation: 7 control outputs known from the end of reset
+    PASS scan_balance: core chain lengths 839 839 840 840 840 840 839
+    PASS bitslice: 904 lane registers within 5.0 um of their sites
+    PASS merger_budget: longest delay in the block 2.832 ns, share 2.907 ns at the slow corner
+    Clock latency core_clk slow: insertion 1.482 / 1.588 / 1.909 ns, skew 0.427 ns
+    Pins: 366 pins compared with build/eco/vertex_selector/views/vertex_selector.lef, 0 differ in use, direction or shapes
+    Obstructions: 58 rectangles on 6 layers compared with build/eco/vertex_selector/views/vertex_selector.lef, 0 layers differ
+    Antenna: figures of 0 of 366 pins differ from build/eco/vertex_selector/views/vertex_selector.lef
+    Netlist: Equivalence exit code 0
+    PASS views agree with the integration notes and the sign-off run
+    PASS signoff/vertex_selector_metal.frozen.toml follows the layouts
+
+Sources of 1.2, from the sign-off command on the patched copy: bench 15 of
+15, lines 99.54% (1081 of 1086), branches 99.73% (371 of 372), mutants 28 of
+30 over all modules and 17 of 20 in control logic, the same survivors as in
+1.1 (5, 7, 97, 102, 104). Eighteen hand-made faults of the ID term (wrong
+value, wrong index, missing read enable, a write to ``E_MIN``, and more) each
+failed the ``config`` run; the 1.2 testbench README lists them.
+
+Checks that 1.1 had not run (R6-2)::
+
+    make eco-antenna-strict    PASS markers: 0 in build/eco/vertex_selector/antenna/antenna.lyrdb over 31 rules
+    make metal-antenna-strict  PASS markers: 0 in build/metal/vertex_selector/antenna/antenna.lyrdb over 31 rules
+    make eco-lane-latency      workload and queue: worst 9 cycles, least 9 cycles (3304 and 5400 candidates)
+    make metal-lane-latency    workload and queue: worst 9 cycles, least 9 cycles (3304 and 5400 candidates)
+
+No new wire needed a diode. The router's antenna check found none, and the
+stricter deck passes on the 1.2 GDS.
+
+The layout picture with the used spares in magenta, their registers in
+green and the other spares in cyan is ``release_1_2.png``, and the corner of
+the change is ``release_1_2_change.png``.
+
+Open and not checked
+--------------------
+
+- Via3 and Metal4 change, so the fix costs 7 masks instead of 5 (above).
+- The tie nets of three distant spare groups changed without a visible
+  cause.
+- ``clknet_6_3_0_core_clk`` and ``clknet_7_17__f_core_clk`` were shifted by
+  the router. Skew, insertion delay and hold are unchanged to 1 ps, so this
+  was judged harmless.
+- Bits 7:4 and 15:9 of ``ID`` have no gate, so changing them needs more
+  spares.
+- The model has no register map, so no model test covers ``ID``; the
+  testbench does.
+- As in 1.1: density, SRAM insides and scan capture are not checked, and the
+  placer seeds were not tried again.

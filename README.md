@@ -9,56 +9,64 @@ word a frame for the level-1 decision merger. It has about 31,000 standard
 cells, one solver lane and six single-port SRAMs, with an AHB-Lite port for
 windows, constants and counters.
 
-![Routed layout of release 1.1](runs/release_1_1.png)
+![Release 1.2, with the used spares in magenta and the other spares in cyan](runs/release_1_2.png)
 
 Release 1.1 adds the minimum cluster energy `E_MIN` (register 0x1C) and 56
 groups of spare cells, as an engineering change on the routed layout of
 release 1.0: the outline, pins, supply straps and the place of every 1.0 cell
 stand. The change's RTL, testbench, model and documents are the patch
 `eco/e_min.patch`, which make applies to a copy of the 1.0 sources, and the
-layout change is the script `eco/run_eco.tcl` on the 1.0 database. `make
-signoff` signs off 1.0 and then 1.1.
+layout change is the script `eco/run_eco.tcl` on the 1.0 database. Release
+1.2 adds the read-only `ID` register (0x3C, reads 0x0000_0102) from 15 of the
+spare cells, as a change of the metal layers alone on the routed 1.1 layout.
+Its sources are a second patch, `eco/id_register.patch`, applied after the
+first, and its layout change is `eco/id_register.edits` with
+`eco/metal_base.py` and `eco/run_metal.tcl`. `make signoff` signs off 1.0,
+then 1.1, then 1.2.
 
 | Release | Commit | Record run | Release run | Content |
 |---|---|---|---|---|
 | 1.0 | 7699881 | b004b66, SIGNOFF PASS (`runs/2026-12-23-release-1-0.rst`) | 7699881, SIGNOFF PASS | The block |
 | 1.1 | b398605 | 6294f16 (figures in b99c41b), SIGNOFF PASS (`runs/2026-12-23-release-1-1.rst`) | b398605, SIGNOFF PASS for 1.0 and 1.1 | `E_MIN` and spare cells, as a change on the 1.0 layout |
+| 1.2 | RELEASE_COMMIT | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | RELEASE_RESULT | `ID` register from the spares, a metal-only change of the 1.1 layout |
 
 The repository carries no tags, so the table names each release by its
 commit.
-The RTL of 1.0 is frozen at commit 3e55854, and 1.1 changes it only through
-the patch.
+The RTL of 1.0 is frozen at commit 3e55854, and 1.1 and 1.2 change it only
+through their patches.
 
 ## Targets and results
 
-The run column names the run record in `runs/` and the commit. "Release 1.0"
-is the record `2026-12-23-release-1-0` (record run at b004b66, release run
-at 7699881), and "release 1.1" the record `2026-12-23-release-1-1` (record
-run at 6294f16). Figures that 1.1 did not measure again name the 1.0 run.
+The run column names the run record in `runs/` and the commit of the 1.2
+figure. "Release 1.0" is the record `2026-12-23-release-1-0` (record run at
+b004b66, release run at 7699881), "release 1.1" the record
+`2026-12-23-release-1-1` (record run at 6294f16), and "release 1.2" the
+record `2026-12-23-release-1-2` (record run at d22ef10). Figures that a
+release did not measure again name the run that did.
 
-| Target | Specification | 1.0 | 1.1 | Run, commit of 1.1 |
-|---|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | release 1.1, 6294f16 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | release 1.1, 6294f16 |
-| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | release 1.1, 6294f16 |
-| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | release 1.1, 6294f16 |
-| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | release 1.1, 6294f16 |
-| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | release 1.1, 6294f16 |
-| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | lane-latency, ef7d041 |
-| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | release 1.1, 6294f16 |
-| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | release 1.1, 6294f16 |
-| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | release 1.1, 6294f16 |
-| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | release 1.1, 6294f16 |
-| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | release 1.0, b004b66 |
-| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | release 1.1, 6294f16 |
-| Global routing overflow | none | 0 at four seeds | 0 after the change | release 1.1, 6294f16 |
-| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | release 1.1, 6294f16 |
-| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | release 1.1, 6294f16 |
-| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | release 1.1, 6294f16 |
-| Antennas, sign-off check | no violation | none | none | release 1.1, 6294f16 |
-| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 | release 1.0, b004b66 |
-| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | release 1.1, 6294f16 |
-| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | release 1.1, 6294f16 |
+| Target | Specification | 1.0 | 1.1 | 1.2 | Run, commit of 1.2 |
+|---|---|---|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | release 1.2, d22ef10 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | release 1.2, d22ef10 |
+| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | release 1.2, d22ef10 |
+| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | release 1.2, d22ef10 |
+| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
+| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | release 1.2, d22ef10 |
+| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | release 1.2, metal-lane-latency and eco-lane-latency |
+| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | release 1.2, d22ef10 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | release 1.2, d22ef10 |
+| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | release 1.2, d22ef10 |
+| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | release 1.2, d22ef10 |
+| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | release 1.0, b004b66 |
+| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | release 1.2, d22ef10 |
+| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | release 1.2, d22ef10 |
+| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
+| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | release 1.2, d22ef10 |
+| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | release 1.2, d22ef10 |
+| Antennas, sign-off check | no violation | none | none | none | release 1.2, d22ef10 |
+| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | release 1.2, metal- and eco-antenna-strict |
+| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
+| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | release 1.2, d22ef10 |
 
 The starting utilization is 53.1% as the floorplan builds it, after the scan
 swap: the outline was set at 53% for the settings' 328 rows, and the floorplan
@@ -74,6 +82,44 @@ command's bench leaves out because that bench must reach nothing inside the
 design. `make lane-latency` runs it in CI.
 
 The block is one level, so no flat timing across a hierarchy is needed.
+
+## Release 1.2
+
+Release 1.2 was signed off with `signoff/vertex_selector_metal.toml`, which
+includes the same locked limits and feed points as 1.0 and 1.1 and a
+`[frozen]` table, generated by `eco/metal_frozen.py`, whose start is the 1.1
+final layout. It keeps ports, base layers, pins, pin order and outline, and
+lists under `layers` the mask layers that the change leaves alone: Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The record run (working
+build at d22ef10, figures committed in f35448d) ended in **SIGNOFF PASS** (30
+passed): no cell added, removed, moved or resized, 40 nets with changed
+wires, equiv and rtl against the 1.2 RTL. The project's checks passed on the
+1.2 netlist and layout: scan shift through the unchanged chains, the scan
+items of the floorplan check, reset X-propagation, bit-slice sites, merger
+path, the frozen table against both layouts, and the view check, which proves
+the netlist view equal to the 1.2 RTL and finds the abstract's pins,
+obstructions and antenna figures unchanged from 1.1. The stricter antenna
+deck found 0 markers on the 1.1 and 1.2 GDS, and the lane latency checker 9
+cycles on the 1.1 and 1.2 sources. The release run is in
+`runs/2026-12-23-release-1-2.rst`.
+
+The change costs seven masks: Metal1 to Metal4 and Via1 to Via3. Holding
+Via3 and Metal4 as well was tried three ways and failed in the router (the
+run record and `tools/` say how), so the router's short Metal4 hops on 12
+nets stand. Every margin of 1.1 is unchanged to 1 ps: setup +0.365 ns, hold
+at fast +0.042 ns, merger path 2.832 of 2.907 ns, bit-slice sites 904 of 904,
+skew 0.416 ns, IR drop 0.12%. The new paths have +0.303 ns of hold at fast.
+
+Open, and written down in the run record and the documents:
+
+- Seven masks change, not five (above).
+- The router shifted five neighbouring nets, two of them `core_clk`
+  branches, and routed the tie nets of three distant spare groups again
+  without a cause that the run shows.
+- Bits 7:4 and 15:9 of `ID` have no gate for a later metal fix.
+- The model has no register map, so only the testbench covers `ID`.
+- Over all modules 2 mutants survive and in control logic 3 (bars pass), as
+  in 1.1.
 
 ## Release 1.1
 
@@ -120,7 +166,8 @@ Open, and written down in the run record and the documents:
 - 85% of the logic cells, not all, have a spare group within 100 um, and the
   east end of the merger channel is 850 um from the group at its west end.
 - The stricter antenna deck and the lane latency checker were not run on
-  1.1, and the placer seeds were not tried again.
+  1.1 then; release 1.2 ran both on 1.1 (0 markers, 9 cycles). The placer
+  seeds were not tried again.
 
 ## Release 1.0
 
@@ -155,11 +202,13 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, and the model tests and source checks of the patched 1.1 sources |
+| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, and the model tests and source checks of the patched 1.1 and 1.2 sources |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0 and then for 1.1 (`make eco`) |
+| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`) and 1.2 (`make metal`) |
 | `make eco` | The 1.1 change: patched sources, synthesis, netlist difference, layout change, GDS, picture, sign-off, view check and the project's checks on 1.1 |
+| `make metal` | The 1.2 change: sources with both patches, synthesis, the check of the 1.1 start, connections and wire cuts, routing, GDS, picture, sign-off, view check, the project's checks on 1.2 and the frozen table's check |
+| `make eco-antenna-strict`, `make metal-antenna-strict`, `make eco-lane-latency`, `make metal-lane-latency` | The stricter antenna deck and the lane latency checker on 1.1 and 1.2 |
 | `make eco-sources`, `make eco-signoff-checks` | The patched copy of the sources, and its lock, design, bench, coverage and mutant checks (in CI) |
 | `make route-margin` | Global routing from placer seeds 1 to 4, each in `build/seeds/` |
 | `make antenna-strict` | The kit's antenna deck in a stricter copy, on the final GDS |
@@ -182,7 +231,7 @@ integration notes.
 | `tests/` | Model tests, generated cases, scan and reset checks, simulation models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
-| `eco/` | The 1.1 change: the patch, the netlist difference, the layout script, the spare groups and their make rules |
-| `signoff/` | Sign-off configurations of 1.0 and 1.1, locked limits, the generated feed points and frozen table |
+| `eco/` | The 1.1 change (the patch, the netlist difference, the layout script, the spare groups) and the 1.2 change (the patch, the connections, the wire cuts, the routing script, the frozen-table generator), with their make rules |
+| `signoff/` | Sign-off configurations of 1.0, 1.1 and 1.2, locked limits, the generated feed points and frozen tables |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
