@@ -170,6 +170,38 @@ The layout picture with the used spares in magenta, their registers in
 green and the other spares in cyan is ``release_1_2.png``, and the corner of
 the change is ``release_1_2_change.png``.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 2289fe5,
+which adds this record and the README, with an empty build folder, took 39
+minutes (17:46 to 18:25) beside a CI run. It rebuilt 1.0 from synthesis to
+GDS and the 1.1 and 1.2 changes on it, each to the recorded DEF (sha256
+5a615b59..., 0d968513... and 4d72f9e3...), and signed off all three with the
+release bars::
+
+    SIGNOFF PASS vertex_selector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS build/vertex_selector/final/vertex_selector.def is the 1.0 layout (sha256 5a615b59...)
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS vertex_selector_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS build/eco/vertex_selector/final/vertex_selector.def is the 1.1 layout (sha256 0d968513...)
+    PASS  equiv        6 of 6 items passed, 81 s
+    PASS  frozen       11 of 11 items passed, 161 s
+    PASS  lvs          12 of 12 items passed, 527 s
+    PASS  drc          3 of 3 items passed, 535 s
+    PASS  rtl          7 of 7 items passed, 547 s
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS vertex_selector_metal: 31 passed; not applicable: rebuilt, levels, faults
+    PASS views agree with the integration notes and the sign-off run
+    PASS scan shift: 8 chains, 7232 bits checked
+    PASS bitslice: 904 lane registers within 5.0 um of their sites
+    PASS merger_budget: longest delay in the block 2.832 ns, share 2.907 ns at the slow corner
+    PASS signoff/vertex_selector_metal.frozen.toml follows the layouts
+
+The release run leaves out the kit's extra DRC rules, which the record run
+ran. CI (``.ci/run`` on a clean clone of 2289fe5) passed in 10 minutes,
+including the model tests and source checks of the 1.2 sources.
+
 Open and not checked
 --------------------
 

@@ -30,6 +30,7 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-release-1-1``       6294f16  1.1 SIGNOFF PASS, --record    +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ``2026-12-23-release-1-1``       b398605  1.0, 1.1 PASS, --release      +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ``2026-12-23-release-1-2``       d22ef10  1.2 SIGNOFF PASS, --record    +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
+``2026-12-23-release-1-2``       2289fe5  1.0-1.2 PASS, --release       +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,

@@ -28,7 +28,7 @@ then 1.1, then 1.2.
 |---|---|---|---|---|
 | 1.0 | 7699881 | b004b66, SIGNOFF PASS (`runs/2026-12-23-release-1-0.rst`) | 7699881, SIGNOFF PASS | The block |
 | 1.1 | b398605 | 6294f16 (figures in b99c41b), SIGNOFF PASS (`runs/2026-12-23-release-1-1.rst`) | b398605, SIGNOFF PASS for 1.0 and 1.1 | `E_MIN` and spare cells, as a change on the 1.0 layout |
-| 1.2 | RELEASE_COMMIT | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | RELEASE_RESULT | `ID` register from the spares, a metal-only change of the 1.1 layout |
+| 1.2 | 2289fe5 | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | 2289fe5, SIGNOFF PASS for 1.0, 1.1 and 1.2 | `ID` register from the spares, a metal-only change of the 1.1 layout |
 
 The repository carries no tags, so the table names each release by its
 commit.
@@ -100,8 +100,12 @@ path, the frozen table against both layouts, and the view check, which proves
 the netlist view equal to the 1.2 RTL and finds the abstract's pins,
 obstructions and antenna figures unchanged from 1.1. The stricter antenna
 deck found 0 markers on the 1.1 and 1.2 GDS, and the lane latency checker 9
-cycles on the 1.1 and 1.2 sources. The release run is in
-`runs/2026-12-23-release-1-2.rst`.
+cycles on the 1.1 and 1.2 sources. The release run, `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of 2289fe5, ended in **SIGNOFF
+PASS** for 1.0 (30 passed), 1.1 (31 passed) and 1.2 (31 passed, record 17 of
+17 within bars), rebuilt all three layouts exactly (DEF sha256 5a615b59...,
+0d968513... and 4d72f9e3...), and every project check passed; its lines are
+in `runs/2026-12-23-release-1-2.rst`.
 
 The change costs seven masks: Metal1 to Metal4 and Via1 to Via3. Holding
 Via3 and Metal4 as well was tried three ways and failed in the router (the
