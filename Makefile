@@ -367,8 +367,10 @@ check-xprop: $(STITCHED_NETLIST)
 
 include signoff.mk
 
-# The 1.1 and 1.2 changes, left out where a stage of the 1.0 flow runs again in a change's own folder
+# The 1.1 and 1.2 changes and the compact variant, left out where a stage of the 1.0 flow runs again in
+# a folder of its own
 ifeq ($(BUILD_DIR),build/$(TOP))
 include eco/eco.mk
 include eco/metal.mk
+include compact/compact.mk
 endif

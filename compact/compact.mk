@@ -1,0 +1,126 @@
+# Release 1.2C: the 1.2 function as a new layout at 65% starting utilization
+
+COMPACT_BUILD    = build/compact
+COMPACT_REPORTS  = $(COMPACT_BUILD)/reports
+COMPACT_CONFIG   = signoff/$(TOP)_compact.toml
+COMPACT_FEEDS    = signoff/$(TOP)_compact.feeds.toml
+COMPACT_SETTINGS = compact/settings.tcl flow/settings.tcl flow/setup.tcl
+COMPACT_SIGNOFF  = $(SIGNOFF_OUT)/$(TOP)_compact
+# The routed 1.2 layout whose pin order the variant keeps, as the 1.2 record run gave it
+METAL_FINAL_SHA  = 4d72f9e30a5924ff3ae71af61146dae9706590617a3eb537e0c17fe1bbfdfc56
+
+COMPACT_SYNTH     = $(COMPACT_BUILD)/synth/$(TOP).v
+COMPACT_FLOORPLAN = $(COMPACT_BUILD)/floorplan/$(TOP).def
+COMPACT_PLACE     = $(COMPACT_BUILD)/place/$(TOP).def
+COMPACT_SPARES    = $(COMPACT_BUILD)/spares/$(TOP).def
+COMPACT_CTS       = $(COMPACT_BUILD)/cts/$(TOP).def
+COMPACT_GROUTE    = $(COMPACT_BUILD)/groute/$(TOP).odb
+COMPACT_EQUIV     = $(COMPACT_REPORTS)/equiv.log
+COMPACT_SEEDS     = $(COMPACT_BUILD)/seeds
+
+.PHONY: metal-final compact-synth compact-floorplan compact-place compact-spares compact-cts compact-groute \
+	compact-equiv compact-check-floorplan compact-pictures compact-early compact-feed-points \
+	check-compact-feed-points compact-route-margin compact-ci compact
+
+# The released 1.2 layout, checked against its record as the 1.0 and 1.1 starts are
+metal-final: metal-layout
+	@echo "== released 1.2 layout"
+	@sum=$$(sha256sum $(METAL_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" != "$(METAL_FINAL_SHA)" ]; then \
+		echo "FAIL $(METAL_DEF) is not the 1.2 layout (sha256 $$sum)"; exit 1; fi; \
+	echo "PASS $(METAL_DEF) is the 1.2 layout (sha256 $$sum)"
+
+metal: metal-final
+
+# Stamps of the variant's stages, in its own folder
+define compact_stamp
+$(COMPACT_BUILD)/stamps/$(1).hash: $(2) FORCE
+	@mkdir -p $(COMPACT_REPORTS) $(COMPACT_BUILD)/stamps
+	@{ sha256sum $(2); $(3); } > $$@.new 2>&1
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "compact $(1): inputs changed"; fi
+endef
+
+# Run one stage script of the variant
+define compact_stage
+	@echo "== compact $(1)"
+	@mkdir -p $(COMPACT_REPORTS)
+	@start=$$(date +%s); \
+	BUILD_DIR=$(COMPACT_BUILD) PIN_ORDER_DEF=$(METAL_DEF) $(PNR_RUN) compact/run_$(1).tcl > $(COMPACT_REPORTS)/$(1).log 2>&1 \
+		|| { tail -30 $(COMPACT_REPORTS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(COMPACT_REPORTS)/$(1).time
+	@grep -E '^(Floorplan|Pins|Bit slice|Scan|Placement|Repair|Checks|Spares|Clock tree|Antenna|Global route|Timing|Saved)' \
+		$(COMPACT_REPORTS)/$(1).log || true
+	@cat $(COMPACT_REPORTS)/$(1).time
+endef
+
+COMPACT_FLOORPLAN_INPUTS = $(COMPACT_SYNTH) $(METAL_DEF) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) \
+	compact/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl compact/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
+	flow/stages.tcl
+COMPACT_PLACE_INPUTS = $(COMPACT_FLOORPLAN) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) compact/run_place.tcl \
+	compact/bitslice.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/checks.tcl flow/stages.tcl \
+	$(wildcard $(PNR_HOOKS)/global_place.tcl)
+COMPACT_SPARES_INPUTS = $(COMPACT_PLACE) $(COMPACT_SETTINGS) compact/run_spares.tcl compact/spares.tcl flow/stages.tcl
+COMPACT_LATE_INPUTS = constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) flow/stages.tcl
+COMPACT_CTS_INPUTS = $(COMPACT_SPARES) $(COMPACT_LATE_INPUTS) compact/run_cts.tcl flow/cts.tcl flow/cts_repair.tcl \
+	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
+COMPACT_GROUTE_INPUTS = $(COMPACT_CTS) $(COMPACT_LATE_INPUTS) compact/run_global_route.tcl compact/spare_keepout.tcl \
+	flow/global_route.tcl
+COMPACT_EQUIV_INPUTS = $(COMPACT_BUILD)/place/$(TOP).v $(METAL_RTL) tools/equiv.sh tools/tools.mk flow/settings.tcl
+
+$(eval $(call compact_stamp,floorplan,$(COMPACT_FLOORPLAN_INPUTS),$(PNR) -version))
+$(eval $(call compact_stamp,place,$(COMPACT_PLACE_INPUTS),$(PNR) -version; echo PLACE_SEED=$(PLACE_SEED)))
+$(eval $(call compact_stamp,spares,$(COMPACT_SPARES_INPUTS),$(PNR) -version))
+$(eval $(call compact_stamp,cts,$(COMPACT_CTS_INPUTS),$(PNR) -version))
+$(eval $(call compact_stamp,groute,$(COMPACT_GROUTE_INPUTS),$(PNR) -version; echo ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)))
+$(eval $(call compact_stamp,equiv,$(COMPACT_EQUIV_INPUTS),$(EQUIVALENCE) --version))
+
+# Synthesis of the 1.2 sources, with the script and settings of 1.x
+compact-synth: $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(COMPACT_BUILD) RTL_FILES="$(METAL_RTL)"
+
+$(COMPACT_FLOORPLAN): $(COMPACT_BUILD)/stamps/floorplan.hash
+	$(call compact_stage,floorplan)
+
+$(COMPACT_PLACE) $(COMPACT_BUILD)/place/$(TOP).v &: $(COMPACT_BUILD)/stamps/place.hash
+	$(call compact_stage,place)
+
+$(COMPACT_SPARES): $(COMPACT_BUILD)/stamps/spares.hash
+	$(call compact_stage,spares)
+
+$(COMPACT_CTS): $(COMPACT_BUILD)/stamps/cts.hash
+	$(call compact_stage,cts)
+
+$(COMPACT_GROUTE): $(COMPACT_BUILD)/stamps/groute.hash
+	$(call compact_stage,global_route)
+
+# The stages in order, each after the 1.2 layout and the synthesis exist
+compact-floorplan:
+	@$(MAKE) --no-print-directory metal-final
+	@$(MAKE) --no-print-directory compact-synth
+	@$(MAKE) --no-print-directory $(COMPACT_FLOORPLAN)
+
+compact-place: compact-floorplan
+	@$(MAKE) --no-print-directory $(COMPACT_PLACE)
+
+compact-spares: compact-place
+	@$(MAKE) --no-print-directory $(COMPACT_SPARES)
+
+compact-cts: compact-spares
+	@$(MAKE) --no-print-directory $(COMPACT_CTS)
+
+compact-groute: compact-cts
+	@$(MAKE) --no-print-directory $(COMPACT_GROUTE)
+
+# Equivalence of the placed netlist with the 1.2 RTL
+$(COMPACT_EQUIV): $(COMPACT_BUILD)/stamps/equiv.hash
+	@echo "== compact equivalence"
+	@start=$$(date +%s); \
+	RTL_FILES="$(METAL_RTL)" $(EQUIVALENCE_RUN) $(COMPACT_BUILD) > $(COMPACT_REPORTS)/equiv.run 2>&1 \
+		|| { tail -30 $(COMPACT_REPORTS)/equiv.run; exit 1; }; \
+	echo "equiv $$(( $$(date +%s) - start )) s" > $(COMPACT_REPORTS)/equiv.time
+	@mv $(COMPACT_REPORTS)/equiv.run $@
+	@tail -3 $@
+	@cat $(COMPACT_REPORTS)/equiv.time
+
+compact-equiv: compact-place
+	@$(MAKE) --no-print-directory $(COMPACT_EQUIV)
