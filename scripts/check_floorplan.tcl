@@ -1,6 +1,6 @@
 # Floorplan and scan checks
 
-source flow/settings.tcl
+source [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
 source flow/setup.tcl
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/place/$top.def"}]
 read_def $def_file
@@ -30,15 +30,18 @@ proc near {a b {tolerance 0.01}} {
     expr {abs($a - $b) <= $tolerance}
 }
 
-# Item groups, all of them unless CHECK_ITEMS names some
+# Item groups, the first three unless CHECK_ITEMS names some
 # A routed layout after an ECO needs only the scan group, because the floorplan items judge a placement.
+# The compact variant adds the strap clearance of every lane column and the pin order of a reference layout.
 set item_groups {
     floorplan {outline_ratio outline_size placed legal utilization macro_count macro_* halo_* queue_route_channel
                pin_sides signal_layers supply_pins}
     bitslice  {bitslice}
     scan      {scan_chain_count scan_chain_* scan_coverage scan_balance scan_en_tree}
+    columns   {lane_columns}
+    pin_order {pin_order_*}
 }
-set selected [dict keys $item_groups]
+set selected {floorplan bitslice scan}
 if {[info exists ::env(CHECK_ITEMS)] && [string trim $::env(CHECK_ITEMS)] ne ""} {
     set selected $::env(CHECK_ITEMS)
 }
@@ -107,8 +110,8 @@ if {[wanted floorplan]} {
             set in_components 1
         } elseif {[string match "END COMPONENTS*" $line]} {
             break
-        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
-            dict set floorplan_insts [string map {\\ {}} $name] 1
+        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+            dict set floorplan_insts [string map {\\ {}} $name] $master_name
         }
     }
     close $stream
@@ -133,9 +136,30 @@ if {[wanted floorplan]} {
     }
     set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    result utilization [expr {$utilization <= $target_utilization}] \
-        [format "%.1f%% after the scan swap (cells %.0f um2 with %d flops as scan flops, SRAMs %.0f um2, core %.0f um2), target %.1f%%" \
-            $utilization $cell_area $flops $macro_area $core_area $target_utilization]
+    if {![info exists utilization_tolerance]} {
+        result utilization [expr {$utilization <= $target_utilization}] \
+            [format "%.1f%% after the scan swap (cells %.0f um2 with %d flops as scan flops, SRAMs %.0f um2, core %.0f um2), target %.1f%%" \
+                $utilization $cell_area $flops $macro_area $core_area $target_utilization]
+    } else {
+        # Starting utilization of every cell of the floorplan stage, as it built them
+        set start_area 0.0
+        set db [ord::get_db]
+        dict for {name master_name} $floorplan_insts {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "no master $master_name of $name in $floorplan_def"
+            }
+            set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+            if {![$master isBlock] && [regexp {^sg13g2_s?df} $master_name]} {
+                set area [expr {max($area, $scan_flop_area)}]
+            }
+            set start_area [expr {$start_area + $area}]
+        }
+        set start_utilization [expr {100.0 * $start_area / $core_area}]
+        result utilization [expr {abs($start_utilization - $target_utilization) <= $utilization_tolerance}] \
+            [format "starting utilization %.2f%% (%d cells and SRAMs of the floorplan, %.0f um2, flops at the scan flop's area, core %.0f um2), target %.1f%% within %.1f, %.1f%% of the cells still placed" \
+                $start_utilization [dict size $floorplan_insts] $start_area $core_area $target_utilization $utilization_tolerance $utilization]
+    }
 
     # Macro place, orientation and pin edge
     lassign $sram_masters cluster_master track_master queue_master
@@ -497,6 +521,129 @@ if {[wanted scan]} {
     # Scan enable buffer tree
     set scan_en_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
     result scan_en_tree [expr {$scan_en_loads <= 8}] "scan_en port drives $scan_en_loads pins"
+}
+
+if {[wanted columns]} {
+    # Every lane register clear of the TopMetal1 straps, in every column of every stage
+    set strap_spans {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+                lappend strap_spans [list [microns [$wire xMin]] [microns [$wire xMax]]]
+            }
+        }
+    }
+    set sites_file $build_dir/bitslice_sites.txt
+    set columns [dict create]
+    set close {}
+    set sites 0
+    if {[file exists $sites_file]} {
+        set handle [open $sites_file]
+        while {[gets $handle line] >= 0} {
+            lassign $line name x y orient
+            incr sites
+            set inst [db_inst $name]
+            set width [expr {$inst eq "NULL" ? 0.0 : [microns [[$inst getMaster] getWidth]]}]
+            regexp $stage_pattern $name -> stage
+            dict set columns "$stage $x" 1
+            foreach span $strap_spans {
+                lassign $span left right
+                if {$x < $right + $strap_clearance - 0.001 && $left - $strap_clearance + 0.001 < $x + $width} {
+                    lappend close [format "%s at %.2f" $name $x]
+                    break
+                }
+            }
+        }
+        close $handle
+    }
+    result lane_columns [expr {$sites > 0 && [llength $strap_spans] > 0 && ![llength $close]}] \
+        [format "%d lane registers in %d columns, %d TopMetal1 straps, %d registers closer than %.1f um to a strap%s" \
+            $sites [dict size $columns] [llength $strap_spans] [llength $close] $strap_clearance \
+            [expr {[llength $close] ? ": [lrange $close 0 4]" : ""}]]
+}
+
+if {[wanted pin_order]} {
+    # Each edge's pins in the order of the reference layout
+    proc edge_orders {pins die_x1 die_y1} {
+        set edges [dict create west {} north {} east {} south {}]
+        foreach pin $pins {
+            lassign $pin name x y
+            if {$x < 1.0} {
+                dict lappend edges west [list $name $y]
+            } elseif {$x > $die_x1 - 1.0} {
+                dict lappend edges east [list $name $y]
+            } elseif {$y < 1.0} {
+                dict lappend edges south [list $name $x]
+            } elseif {$y > $die_y1 - 1.0} {
+                dict lappend edges north [list $name $x]
+            } else {
+                dict lappend edges none [list $name 0]
+            }
+        }
+        dict map {edge pins} $edges { lmap pin [lsort -real -index 1 $pins] { lindex $pin 0 } }
+    }
+    set reference_pins {}
+    set reference ""
+    if {[info exists ::env(PIN_ORDER_DEF)] && [file exists $::env(PIN_ORDER_DEF)]} {
+        set reference $::env(PIN_ORDER_DEF)
+        set handle [open $reference]
+        set in_pins 0
+        set special 0
+        set units 1000.0
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> value]} {
+                set units [expr {double($value)}]
+            } elseif {[regexp {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $line -> x1 y1]} {
+                set reference_die [list [expr {$x1 / $units}] [expr {$y1 / $units}]]
+            } elseif {[regexp {^PINS [0-9]+} $line]} {
+                set in_pins 1
+            } elseif {[regexp {^END PINS} $line]} {
+                break
+            } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+                set pin_name $name
+                set special [string match "*SPECIAL*" $line]
+            } elseif {$in_pins && !$special && [regexp {(PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> status x y]} {
+                lappend reference_pins [list $pin_name [expr {$x / $units}] [expr {$y / $units}]]
+            }
+        }
+        close $handle
+    }
+    set own_pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            lappend own_pins [list [$bterm getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            break
+        }
+    }
+    if {![llength $reference_pins] || ![info exists reference_die]} {
+        result pin_order_reference 0 "no reference layout with pins (PIN_ORDER_DEF is [expr {[info exists ::env(PIN_ORDER_DEF)] ? $::env(PIN_ORDER_DEF) : "unset"}])"
+    } else {
+        set expected [edge_orders $reference_pins {*}$reference_die]
+        set actual [edge_orders $own_pins $dx1 $dy1]
+        foreach edge {west north east south none} {
+            set want [expr {[dict exists $expected $edge] ? [dict get $expected $edge] : {}}]
+            set have [expr {[dict exists $actual $edge] ? [dict get $actual $edge] : {}}]
+            if {$edge eq "none"} {
+                result pin_order_edges [expr {![llength $want] && ![llength $have]}] \
+                    "[llength $have] pins on no edge here, [llength $want] in the reference"
+                continue
+            }
+            set first_difference ""
+            for {set index 0} {$index < max([llength $want], [llength $have])} {incr index} {
+                if {[lindex $want $index] ne [lindex $have $index]} {
+                    set first_difference [format ", first difference at %d: %s here, %s in the reference" \
+                        $index [lindex $have $index] [lindex $want $index]]
+                    break
+                }
+            }
+            result pin_order_$edge [expr {$first_difference eq ""}] \
+                "[llength $have] pins here, [llength $want] in the order of $reference$first_difference"
+        }
+    }
 }
 
 set summary [expr {[llength $left_out] ? ", left out: [join $left_out {, }]" : ""}]
