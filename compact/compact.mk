@@ -20,7 +20,7 @@ COMPACT_SEEDS     = $(COMPACT_BUILD)/seeds
 
 .PHONY: metal-final compact-synth compact-floorplan compact-place compact-spares compact-cts compact-groute \
 	compact-equiv compact-check-floorplan compact-pictures compact-early compact-feed-points \
-	check-compact-feed-points compact-route-margin compact-ci compact
+	check-compact-feed-points compact-route-margin compact-probe-checks compact-ci compact
 
 # The released 1.2 layout, checked against its record as the 1.0 and 1.1 starts are
 metal-final: metal-layout
@@ -124,3 +124,19 @@ $(COMPACT_EQUIV): $(COMPACT_BUILD)/stamps/equiv.hash
 
 compact-equiv: compact-place
 	@$(MAKE) --no-print-directory $(COMPACT_EQUIV)
+
+# Floorplan, lane column, pin order and scan checks on the placed variant with its spares
+COMPACT_CHECK_ITEMS = floorplan bitslice scan columns pin_order
+
+compact-check-floorplan: compact-spares
+	@echo "== compact floorplan checks"
+	@CHECK_SETTINGS=compact/settings.tcl BUILD_DIR=$(COMPACT_BUILD) CHECK_DEF=$(COMPACT_SPARES) \
+		FLOORPLAN_DEF=$(COMPACT_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(METAL_DEF) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_floorplan.log \
+		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
+
+# The new check items, each seen to fail on a bad input
+compact-probe-checks: compact-spares
+	@echo "== compact floorplan check probes"
+	@OPENROAD=$(OPENROAD) compact/probe_floorplan_check.sh $(COMPACT_BUILD) $(METAL_DEF) | tee $(COMPACT_REPORTS)/probe_checks.log; \
+	exit $${PIPESTATUS[0]}
