@@ -140,3 +140,20 @@ compact-probe-checks: compact-spares
 	@echo "== compact floorplan check probes"
 	@OPENROAD=$(OPENROAD) compact/probe_floorplan_check.sh $(COMPACT_BUILD) $(METAL_DEF) | tee $(COMPACT_REPORTS)/probe_checks.log; \
 	exit $${PIPESTATUS[0]}
+
+# Feed points of the variant's outline, and a check that the committed ones follow its settings
+compact-feed-points:
+	$(PYTHON) scripts/feed_points.py compact/settings.tcl $(COMPACT_FEEDS)
+
+check-compact-feed-points:
+	@echo "== compact feed points"
+	@mkdir -p $(COMPACT_BUILD)
+	@$(PYTHON) scripts/feed_points.py compact/settings.tcl $(COMPACT_BUILD)/feeds.toml
+	@diff -u $(COMPACT_FEEDS) $(COMPACT_BUILD)/feeds.toml > /dev/null || \
+		{ echo "FAIL $(COMPACT_FEEDS) differs from the settings: run make compact-feed-points"; exit 1; }
+	@echo "PASS $(COMPACT_FEEDS) follows the settings"
+
+# Constraints and taps of the placed variant, before routing
+compact-early: compact-spares
+	@echo "== compact early sign-off"
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_SPARES) --out $(SIGNOFF_OUT)/compact_early
