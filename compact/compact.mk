@@ -8,6 +8,8 @@ COMPACT_SETTINGS = compact/settings.tcl flow/settings.tcl flow/setup.tcl
 COMPACT_SIGNOFF  = $(SIGNOFF_OUT)/$(TOP)_compact
 # The routed 1.2 layout whose pin order the variant keeps, as the 1.2 record run gave it
 METAL_FINAL_SHA  = 4d72f9e30a5924ff3ae71af61146dae9706590617a3eb537e0c17fe1bbfdfc56
+# Layout whose pin order the floorplan takes; the seed runs take a copy of it, made after the check
+COMPACT_PIN_DEF ?= $(METAL_DEF)
 
 COMPACT_SYNTH     = $(COMPACT_BUILD)/synth/$(TOP).v
 COMPACT_FLOORPLAN = $(COMPACT_BUILD)/floorplan/$(TOP).def
@@ -23,7 +25,11 @@ COMPACT_SEEDS     = $(COMPACT_BUILD)/seeds
 	check-compact-feed-points compact-route-margin compact-probe-checks compact-ci compact
 
 # The released 1.2 layout, checked against its record as the 1.0 and 1.1 starts are
-metal-final: metal-layout
+# The 1.1 and 1.2 rules leave the synthesis of each patched source to its own target, so a clean
+# build runs them one after the other here
+metal-final:
+	@$(MAKE) --no-print-directory eco-layout
+	@$(MAKE) --no-print-directory metal-layout
 	@echo "== released 1.2 layout"
 	@sum=$$(sha256sum $(METAL_DEF) | cut -d' ' -f1); \
 	if [ "$$sum" != "$(METAL_FINAL_SHA)" ]; then \
@@ -45,7 +51,7 @@ define compact_stage
 	@echo "== compact $(1)"
 	@mkdir -p $(COMPACT_REPORTS)
 	@start=$$(date +%s); \
-	BUILD_DIR=$(COMPACT_BUILD) PIN_ORDER_DEF=$(METAL_DEF) $(PNR_RUN) compact/run_$(1).tcl > $(COMPACT_REPORTS)/$(1).log 2>&1 \
+	BUILD_DIR=$(COMPACT_BUILD) PIN_ORDER_DEF=$(COMPACT_PIN_DEF) $(PNR_RUN) compact/run_$(1).tcl > $(COMPACT_REPORTS)/$(1).log 2>&1 \
 		|| { tail -30 $(COMPACT_REPORTS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(COMPACT_REPORTS)/$(1).time
 	@grep -E '^(Floorplan|Pins|Bit slice|Scan|Placement|Repair|Checks|Spares|Clock tree|Antenna|Global route|Timing|Saved)' \
@@ -53,7 +59,7 @@ define compact_stage
 	@cat $(COMPACT_REPORTS)/$(1).time
 endef
 
-COMPACT_FLOORPLAN_INPUTS = $(COMPACT_SYNTH) $(METAL_DEF) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) \
+COMPACT_FLOORPLAN_INPUTS = $(COMPACT_SYNTH) $(COMPACT_PIN_DEF) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) \
 	compact/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl compact/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
 	flow/stages.tcl
 COMPACT_PLACE_INPUTS = $(COMPACT_FLOORPLAN) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) compact/run_place.tcl \
@@ -157,3 +163,30 @@ check-compact-feed-points:
 compact-early: compact-spares
 	@echo "== compact early sign-off"
 	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_SPARES) --out $(SIGNOFF_OUT)/compact_early
+
+# Global routing of four placements of the variant, each from its own placer seed in a folder of its own
+# Run them side by side with make -j and fewer threads, for example make -j 4 compact-route-margin THREADS=4.
+# Each seed starts from a copy of the synthesis and of the checked 1.2 layout, so that the seed runs do not
+# visit the rules of the released builds side by side.
+COMPACT_SEED_LIST ?= 1 2 3 4
+
+compact-route-margin: compact-floorplan
+	@mkdir -p $(COMPACT_SEEDS)
+	@cp $(METAL_DEF) $(COMPACT_SEEDS)/pin_reference.def
+	@$(MAKE) --no-print-directory $(addprefix compact-route-margin-,$(COMPACT_SEED_LIST))
+	@echo "== compact global routing by seed"
+	@failed=0; \
+	for seed in $(COMPACT_SEED_LIST); do \
+		log=$(COMPACT_SEEDS)/$$seed/reports/global_route.log; \
+		overflow=$$(grep -hoE 'overflow of [0-9]+ tracks' $$log | tail -1); \
+		timing=$$(grep -h '^Timing global_route_repair' $$log | sed 's/^Timing global_route_repair: //'); \
+		echo "seed $$seed: $${overflow:-no overflow figure}, $${timing:-no timing}"; \
+		if [ ! -f $(COMPACT_SEEDS)/$$seed/groute/$(TOP).odb ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+compact-route-margin-%:
+	@mkdir -p $(COMPACT_SEEDS)/$*
+	@rm -rf $(COMPACT_SEEDS)/$*/synth && cp -r $(COMPACT_BUILD)/synth $(COMPACT_SEEDS)/$*/synth
+	@$(MAKE) --no-print-directory $(COMPACT_SEEDS)/$*/groute/$(TOP).odb COMPACT_BUILD=$(COMPACT_SEEDS)/$* PLACE_SEED=$* \
+		COMPACT_PIN_DEF=$(COMPACT_SEEDS)/pin_reference.def > $(COMPACT_SEEDS)/$*.log 2>&1 || true
