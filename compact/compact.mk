@@ -22,7 +22,7 @@ COMPACT_SEEDS     = $(COMPACT_BUILD)/seeds
 
 .PHONY: metal-final compact-synth compact-floorplan compact-place compact-spares compact-cts compact-groute \
 	compact-equiv compact-check-floorplan compact-pictures compact-early compact-feed-points \
-	check-compact-feed-points compact-route-margin compact-probe-checks compact-ci compact
+	check-compact-feed-points compact-route-margin compact-probe-checks compact-ci compact compact-placed-timing
 
 # The released 1.2 layout, checked against its record as the 1.0 and 1.1 starts are
 # The 1.1 and 1.2 rules leave the synthesis of each patched source to its own target, so a clean
@@ -60,7 +60,7 @@ define compact_stage
 endef
 
 COMPACT_FLOORPLAN_INPUTS = $(COMPACT_SYNTH) $(COMPACT_PIN_DEF) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) \
-	compact/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl compact/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
+	compact/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl compact/corner_strip.tcl compact/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
 	flow/stages.tcl
 COMPACT_PLACE_INPUTS = $(COMPACT_FLOORPLAN) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) compact/run_place.tcl \
 	compact/bitslice.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/checks.tcl flow/stages.tcl \
@@ -69,7 +69,7 @@ COMPACT_SPARES_INPUTS = $(COMPACT_PLACE) $(COMPACT_SETTINGS) compact/run_spares.
 COMPACT_LATE_INPUTS = constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) flow/stages.tcl
 COMPACT_CTS_INPUTS = $(COMPACT_SPARES) $(COMPACT_LATE_INPUTS) compact/run_cts.tcl flow/cts.tcl flow/cts_repair.tcl \
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
-COMPACT_GROUTE_INPUTS = $(COMPACT_CTS) $(COMPACT_LATE_INPUTS) compact/run_global_route.tcl compact/spare_keepout.tcl \
+COMPACT_GROUTE_INPUTS = $(COMPACT_CTS) $(COMPACT_LATE_INPUTS) compact/run_global_route.tcl \
 	flow/global_route.tcl
 COMPACT_EQUIV_INPUTS = $(COMPACT_BUILD)/place/$(TOP).v $(METAL_RTL) tools/equiv.sh tools/tools.mk flow/settings.tcl
 
@@ -178,15 +178,33 @@ compact-route-margin: compact-floorplan
 	@failed=0; \
 	for seed in $(COMPACT_SEED_LIST); do \
 		log=$(COMPACT_SEEDS)/$$seed/reports/global_route.log; \
+		if [ ! -f $$log ]; then echo "FAIL seed $$seed: stopped before global routing, see $(COMPACT_SEEDS)/$$seed.log"; \
+			failed=1; continue; fi; \
 		overflow=$$(grep -hoE 'overflow of [0-9]+ tracks' $$log | tail -1); \
 		timing=$$(grep -h '^Timing global_route_repair' $$log | sed 's/^Timing global_route_repair: //'); \
-		echo "seed $$seed: $${overflow:-no overflow figure}, $${timing:-no timing}"; \
-		if [ ! -f $(COMPACT_SEEDS)/$$seed/groute/$(TOP).odb ]; then failed=1; fi; \
+		verdict=PASS; \
+		if [ "$$(cat $(COMPACT_SEEDS)/$$seed.status)" != 0 ] || [ ! -f $(COMPACT_SEEDS)/$$seed/groute/$(TOP).odb ]; then \
+			verdict=FAIL; failed=1; fi; \
+		echo "$$verdict seed $$seed: $${overflow:-no overflow figure}, $${timing:-no timing}"; \
 	done; \
 	exit $$failed
 
 compact-route-margin-%:
 	@mkdir -p $(COMPACT_SEEDS)/$*
-	@rm -rf $(COMPACT_SEEDS)/$*/synth && cp -r $(COMPACT_BUILD)/synth $(COMPACT_SEEDS)/$*/synth
+	@rm -rf $(COMPACT_SEEDS)/$*/synth $(COMPACT_SEEDS)/$*/groute $(COMPACT_SEEDS)/$*/reports/global_route.log
+	@cp -r $(COMPACT_BUILD)/synth $(COMPACT_SEEDS)/$*/synth
 	@$(MAKE) --no-print-directory $(COMPACT_SEEDS)/$*/groute/$(TOP).odb COMPACT_BUILD=$(COMPACT_SEEDS)/$* PLACE_SEED=$* \
-		COMPACT_PIN_DEF=$(COMPACT_SEEDS)/pin_reference.def > $(COMPACT_SEEDS)/$*.log 2>&1 || true
+		COMPACT_PIN_DEF=$(COMPACT_SEEDS)/pin_reference.def > $(COMPACT_SEEDS)/$*.log 2>&1; \
+	echo $$? > $(COMPACT_SEEDS)/$*.status
+
+# Setup at the slow corner on the placed variant, worst paths by class and the merger read path estimate
+# PLACED_STAGES names the stages to time: spares with ideal clocks, cts and groute with the built tree.
+PLACED_STAGES ?= spares cts
+
+compact-placed-timing: compact-groute
+	@for stage in $(PLACED_STAGES); do \
+		echo "== compact placed timing, $$stage"; \
+		BUILD_DIR=$(COMPACT_BUILD) PLACED_STAGE=$$stage $(PNR_RUN) compact/placed_timing.tcl \
+			> $(COMPACT_REPORTS)/placed_timing_$$stage.log 2>&1 || { tail -20 $(COMPACT_REPORTS)/placed_timing_$$stage.log; exit 1; }; \
+		grep -E '^(PASS|FAIL|Placed timing|Merger)' $(COMPACT_REPORTS)/placed_timing_$$stage.log; \
+	done

@@ -10,6 +10,7 @@ set_wire_estimates
 
 source flow/floorplan.tcl
 source flow/macros.tcl
+source compact/corner_strip.tcl
 source compact/pins.tcl
 source flow/scan_swap.tcl
 source flow/pdn.tcl

@@ -7,7 +7,6 @@ read_def $build_dir/cts/$top.def
 read_tree_constraints
 set_wire_estimates
 
-source compact/spare_keepout.tcl
 source flow/global_route.tcl
 
 save_stage groute

@@ -123,6 +123,15 @@ block_box [expr {$cx1 - $queue_route_channel}] $cy0 $cx1 [expr {$bank1_y1 + $mac
 block_box [expr {$bank1_x0 - $macro_halo - $queue_west_strip}] [expr {$bank1_y0 - $macro_halo}] \
     [expr {$bank1_x0 - $macro_halo}] [expr {$bank1_y1 + $macro_halo}] $spare_strip_margin
 
+# Keep out of every strip of the floorplan with a density cap, the one round the corner of bank 1 too
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        set box [$blockage getBBox]
+        block_box [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
+            $spare_strip_margin
+    }
+}
+
 # Keep out of the bit-slice columns, at the sites and where the registers stand
 # A site whose register is gone keeps the width of the scan flop
 set scan_width [microns [[$db findMaster [lindex $scan_flop_masters 0]] getWidth]]
@@ -166,10 +175,25 @@ proc widen_band {inst} {
     lassign $band bx0 by0 bx1 by1
     set band [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
 }
+set product_stages {}
 foreach inst [$block getInsts] {
     if {[regexp "${lane_pattern}${multiplier_pattern}" [plain_name $inst]]} {
         lappend pending [$inst findITerm D]
         widen_band $inst
+        if {[regexp $stage_pattern [plain_name $inst] -> stage]} {
+            lappend product_stages $stage
+        }
+    }
+}
+# The product stage fills two columns in the variant, and the nets between them are as dense as
+# those between the stages, so the band spans every register of that stage
+set product_stages [lsort -unique $product_stages]
+foreach inst [$block getInsts] {
+    foreach stage $product_stages {
+        if {[regexp "${lane_pattern}stage${stage}_" [plain_name $inst]]
+            && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            widen_band $inst
+        }
     }
 }
 array unset multiplier
