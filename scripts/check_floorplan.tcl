@@ -157,7 +157,7 @@ if {[wanted floorplan]} {
         }
         set start_utilization [expr {100.0 * $start_area / $core_area}]
         result utilization [expr {abs($start_utilization - $target_utilization) <= $utilization_tolerance}] \
-            [format "starting utilization %.2f%% (%d cells and SRAMs of the floorplan, %.0f um2, flops at the scan flop's area, core %.0f um2), target %.1f%% within %.1f, %.1f%% of the cells still placed" \
+            [format "starting utilization %.2f%% (%d cells and SRAMs of the floorplan, %.0f um2, flops at the scan flop's area, core %.0f um2), target %.1f%% within %.1f; the cells of the floorplan that this layout still holds, at their present sizes, take %.1f%%" \
                 $start_utilization [dict size $floorplan_insts] $start_area $core_area $target_utilization $utilization_tolerance $utilization]
     }
 
