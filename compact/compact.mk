@@ -208,3 +208,15 @@ compact-placed-timing: compact-groute
 			> $(COMPACT_REPORTS)/placed_timing_$$stage.log 2>&1 || { tail -20 $(COMPACT_REPORTS)/placed_timing_$$stage.log; exit 1; }; \
 		grep -E '^(PASS|FAIL|Placed timing|Merger)' $(COMPACT_REPORTS)/placed_timing_$$stage.log; \
 	done
+
+# What CI runs of the variant: through placement and global routing, with its checks, one after the other
+compact-ci:
+	@$(MAKE) --no-print-directory compact-groute
+	@$(MAKE) --no-print-directory compact-equiv
+	@$(MAKE) --no-print-directory check-compact-feed-points
+	@$(MAKE) --no-print-directory compact-check-floorplan
+	@$(MAKE) --no-print-directory compact-probe-checks
+	@$(MAKE) --no-print-directory compact-placed-timing
+	@$(MAKE) --no-print-directory compact-early
+
+ci: compact-ci
