@@ -100,8 +100,8 @@ Figure                1.2    Goal   Content
 ``cells_removed``     0      0
 ``cells_moved``       0      0
 ``cells_resized``     0      0
-``nets_rerouted``     40     60     15 new, 17 with moved or added pins, 5 shifted
-                                    neighbours, 3 distant tie nets
+``nets_rerouted``     40     60     15 new, 17 with moved or added pins, 4 shifted
+                                    neighbours, 4 distant nets (below)
 ====================  =====  =====  ===============================================
 
 ::
@@ -110,10 +110,8 @@ Figure                1.2    Goal   Content
     Frozen: mask layers changed (7): Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
     Frozen: mask layers left alone (6): Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
 
-The shifted neighbours are ``clknet_6_3_0_core_clk``,
-``clknet_7_17__f_core_clk``, ``net24``, ``net5229`` and ``net8471``. The tie
-nets of groups 21, 32 and 51, far from the change, were also routed again;
-the run does not show why.
+The eight nets that the router changed beyond the connections, and the
+causes found for them, are given in the next section.
 
 Margins before and after:
 
@@ -170,6 +168,86 @@ The layout picture with the used spares in magenta, their registers in
 green and the other spares in cyan is ``release_1_2.png``, and the corner of
 the change is ``release_1_2_change.png``.
 
+Nets changed beyond the connections
+-----------------------------------
+
+Of the 40 nets that the change routed, 32 carry the connections. The other
+eight were compared between the DEF that the router read
+(``edits/base.def``) and the 1.2 DEF, and each changed wire was measured to
+the nearest new wire of the change, on the same layer for the neighbours
+and on any layer for the others. None of the eight lost a wire to the cuts
+of ``eco/metal_base.py``, and the nearest cut on the same layer is 0.22 um
+from a moved wire. The router's logs of both changes name no net. They give
+the violations of each iteration (24 in the first of 1.2, none at the end)
+and a count of loops of wire, which the router does not count as
+violations.
+
+===========================  ==========================  ============  ========  ================================
+Net                          Change                      Layers        Nearest   Cause
+                                                                       new wire
+===========================  ==========================  ============  ========  ================================
+``net24``                    Jog of one track, from x =  Metal2        50 nm     Via of ``id_read_page`` on the
+                             827.76 to 828.24 um, for y                          B1 pin of the ``o21ai`` spare of
+                             = 80.01 to 82.95 um                                 group 1 at (827.51, 80.85) um
+``clknet_6_3_0_core_clk``    Jog of one track, from x =  Metal2        0         Access of ``id_select`` to the B
+                             882.96 to 882.48 um, for y                          pin of the ``nor2`` spare of
+                             = 231.63 to 233.73 um                               group 8 at (883.15, 232.47) um
+``clknet_7_17__f_core_clk``  Wire at x = 891.12 um       Metal2 to     0         Wire of ``eco_net_261`` at y =
+                             lifted to Metal4 for y =    Metal4                  228.27 um to the B2 pin of the
+                             226.17 to 230.37 um                                 ``a22oi`` spare of group 8
+``net5229``                  Wire at x = 881.04 um and   Metal2 to     0         Wire of ``eco_net_244`` on that
+                             two jogs replaced by a      Metal4                  track to the A pin of the
+                             Metal4 hop for y = 228.69                           ``nand2`` spare of group 8
+                             to 234.57 um
+``spare_g21_low_2``          Access of the mux2, flop,   Metal1 to     444 um    Ring through the A0 pin of the
+                             buffer and tie cell pins    Metal3                  ``mux2`` spare in 1.1
+``spare_g32_low_2``          Access of the mux2 pins     Metal1 to     459 um    Ring as in group 21
+                                                         Metal3
+``spare_g51_low_2``          Access of the mux2, flop    Metal1 to     793 um    Ring as in group 21
+                             and tie cell pins           Metal3
+``net8471``                  Branch between the A1 pins  Metal1 to     178 um    Not found
+                             of ``_36336_`` and          Metal3
+                             ``_36210_``
+===========================  ==========================  ============  ========  ================================
+
+The four neighbours ran on Metal2 over or beside spare pins that the change
+connected in groups 1 and 8. Each new access covered their track or came
+within 50 nm of it, where Metal2 needs 0.21 um, so the router moved the span
+beside the pin by one track or over it on Metal4 and kept the rest of the
+net. These are the 1.1 Metal2 wires over spare pins that also defeated the
+first way under *Holding more masks*.
+
+The tie nets of groups 21, 32 and 51 lie 444 to 793 um from the nearest new
+wire. In the 1.1 layout each of them closed a ring through the A0 pin of
+its group's ``mux2`` spare. Two Via1 cuts on or beside that pin are joined
+to it on Metal1 and to each other on Metal2. In group 21 the cuts sit at
+(530.64, 546.50) and (531.12, 546.44) um and meet on a Metal2 wire at y =
+546.21 um. Groups 32 and 51 have the same pattern at (938.64, 705.21) and
+(1139.28, 995.74) um, and no other ``mux2`` cell has two cuts on A0. A check
+of every net in the 1.1 and 1.2 DEFs, which follows wires, vias and Metal1
+pins (a script run once for this record and not kept in the project), finds rings on these three nets in 1.1 and on none in 1.2. The
+router's summary agrees in number, with four loops after the last route of
+the 1.1 change and one after the 1.2 route. The router routed the three
+nets again as trees, with new Via1 positions on the ``mux2`` pins and, in
+groups 21 and 51, on the flop, buffer or tie cell pins as well. Why the 1.2
+route took the rings up, when the two later routes of the 1.1 change left
+the count at four, is not shown.
+
+``net8471`` is not a neighbour of the change. Its changed branch, between
+the A1 pins of the ``a22oi`` cells ``_36336_`` at (767.5, 412.0) um and
+``_36210_`` at (807.4, 415.8) um, lies 178 um from the nearest new wire. No
+other net within 100 um changed, and the check finds no ring on it. Its
+cause was not found, and the frozen figures above therefore count four
+shifted neighbours and four distant nets.
+
+For a later spare design, other nets' Metal2 wires should be kept off the
+spare input pins, and the tie nets should be checked for rings before
+release, so that a metal change moves neither neighbours nor distant
+groups. The compact variant 1.2C takes both into its spare design: its ties
+are row-local, and the pin-access probe of every spare input and a ring
+check of the tie nets on its routed layout are items of its second part
+(see the 1.2C part 1 run record).
+
 Release run
 -----------
 
@@ -206,8 +284,10 @@ Open and not checked
 --------------------
 
 - Via3 and Metal4 change, so the fix costs 7 masks instead of 5 (above).
-- The tie nets of three distant spare groups changed without a visible
-  cause.
+- The router's log names no net, so the link between the rings and the
+  three distant tie nets rests on the DEF and on the loop counts (below).
+- Why ``net8471`` was routed again was not found, nor where the one loop
+  lies that the router counts in both layouts.
 - ``clknet_6_3_0_core_clk`` and ``clknet_7_17__f_core_clk`` were shifted by
   the router. Skew, insertion delay and hold are unchanged to 1 ps, so this
   was judged harmless.
