@@ -220,3 +220,21 @@ compact-ci:
 	@$(MAKE) --no-print-directory compact-early
 
 ci: compact-ci
+
+# Pictures of the floorplan and of the placed layout with its spares, and the congestion map of the
+# clock tree layout, in build/compact/pictures
+COMPACT_PICTURES = $(COMPACT_BUILD)/pictures
+
+compact-pictures: compact-cts
+	@mkdir -p $(COMPACT_PICTURES)
+	@for stage in floorplan spares; do \
+		QT_QPA_PLATFORM=offscreen BUILD_DIR=$(COMPACT_BUILD) PICTURE_STAGE=$$stage \
+			$(OPENROAD) -no_init -no_splash -exit compact/picture.tcl > $(COMPACT_PICTURES)/$$stage.log 2>&1 \
+			|| { tail -20 $(COMPACT_PICTURES)/$$stage.log; exit 1; }; \
+		grep '^Saved' $(COMPACT_PICTURES)/$$stage.log; \
+	done
+	@QT_QPA_PLATFORM=offscreen BUILD_DIR=$(COMPACT_BUILD) PICTURE_STAGE=congestion \
+		timeout 600 $(OPENROAD) -gui -no_init -no_splash compact/picture.tcl > $(COMPACT_PICTURES)/congestion.log 2>&1 \
+		|| { tail -20 $(COMPACT_PICTURES)/congestion.log; exit 1; }
+	@$(PYTHON) compact/congestion_map.py $(COMPACT_PICTURES)/congestion.csv $(COMPACT_REPORTS)/floorplan.log \
+		$(COMPACT_BUILD)/spare_groups.txt $(COMPACT_PICTURES)/congestion.png | tee $(COMPACT_PICTURES)/congestion.txt

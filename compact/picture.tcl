@@ -1,9 +1,10 @@
 # Pictures of the compact variant before routing
 # PICTURE_STAGE floorplan: SRAMs, keep-outs, pins and the grid of the floorplan
-# PICTURE_STAGE spares: cells of the placed layout with the spare groups, without rails and straps
+# PICTURE_STAGE spares: cells of the placed layout with its spares, without rails and straps (the congestion
+# map marks the spare groups)
 # PICTURE_STAGE congestion: the routing congestion map of a global route of the clock tree layout, with the
-# flow's layer adjustments; this picture tool routes on its own, so its map shows where
-# the routes crowd, and the flow's own router gives the overflow figures.
+# flow's layer adjustments, as numbers per routing cell; this picture tool routes on its own, so its map
+# shows where the routes crowd, and the flow's own router gives the overflow figures.
 
 source compact/settings.tcl
 set stage floorplan
@@ -31,27 +32,25 @@ switch $stage {
         save_image -resolution 1.5 -display_option {Layers/Metal1 false} $out
     }
     spares {
-        # Spare cells in their own colour
-        set spares [get_cells -quiet spare_*]
-        if {![llength $spares]} {
-            error "no spare cells in $build_dir/spares/$top.def"
-        }
-        gui::highlight_objects $spares 1
         save_image -resolution 1.5 -display_option {Layers/Metal1 false} -display_option {Layers/Metal5 false} \
             -display_option {Layers/TopMetal1 false} $out
     }
     congestion {
+        # The heat map fills only in a session with the graphical interface, and that session's image
+        # writer gives no picture offscreen, so the map goes out as numbers and compact/congestion_map.py
+        # draws it
+        if {![gui::enabled]} {
+            error "the congestion map needs a session with the graphical interface (openroad -gui)"
+        }
         set_routing_layers -signal $min_signal_layer-$max_signal_layer
         foreach {layer adjustment} $layer_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
         }
         global_route -allow_congestion
         gui::set_heatmap Routing rebuild
-        gui::dump_heatmap Routing [file rootname $out].csv
-        save_image -resolution 1.5 -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} \
-            -display_option {Layers/Metal3 false} -display_option {Layers/Metal4 false} \
-            -display_option {Layers/Metal5 false} -display_option {Layers/TopMetal1 false} \
-            -display_option {{Heat Maps/Routing Congestion} true} $out
+        set out [file rootname $out].csv
+        gui::dump_heatmap Routing $out
     }
 }
 puts "Saved $out"
+exit
