@@ -8,6 +8,11 @@
 
 source compact/settings.tcl
 set stage floorplan
+# Microns per pixel
+set resolution 2.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
 if {[info exists ::env(PICTURE_STAGE)]} {
     set stage $::env(PICTURE_STAGE)
 }
@@ -29,10 +34,10 @@ read_def $build_dir/$def_stage/$top.def
 
 switch $stage {
     floorplan {
-        save_image -resolution 1.5 -display_option {Layers/Metal1 false} $out
+        save_image -resolution $resolution -display_option {Layers/Metal1 false} $out
     }
     spares {
-        save_image -resolution 1.5 -display_option {Layers/Metal1 false} -display_option {Layers/Metal5 false} \
+        save_image -resolution $resolution -display_option {Layers/Metal1 false} -display_option {Layers/Metal5 false} \
             -display_option {Layers/TopMetal1 false} $out
     }
     congestion {
