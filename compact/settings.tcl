@@ -32,7 +32,7 @@ set queue_pin_channel 10.0
 # end of the 785 um bank. East of it, 64 nets cross the middle of the bank's height on the variant's
 # global routes against 44 in 1.0, and three of four placer seeds overflowed there by 1 to 2 tracks
 # at 24 um. The strip gives about 2.4 vertical tracks per um after the layer adjustments, and 40 um
-# with the core margin give about 120, so 64 nets take 54% of it, as 44 did of the 85 in 1.0.
+# with the core margin give about 120, so 64 nets take about 53% of it, as 44 did of the 85 in 1.0.
 set queue_route_channel 40.0
 # West of it, 190 nets cross the 95 um beside the bank against 160 in 1.0 (19% more), and one seed
 # overflowed by 1 to 2 tracks at the bank's north-west corner. The strip grows by as much.
