@@ -31,6 +31,8 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-release-1-1``       b398605  1.0, 1.1 PASS, --release      +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ``2026-12-23-release-1-2``       d22ef10  1.2 SIGNOFF PASS, --record    +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ``2026-12-23-release-1-2``       2289fe5  1.0-1.2 PASS, --release       +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
+``2026-12-23-compact-part-1``    75613c4  1.2C global route, 4 seeds    +0.39 to +0.61  0    +0.037 to +0.073  0,38,4,1    --              1395498 to 1398158
+``2026-12-23-compact-part-1``    32f6784  1.2C global route, 4 seeds    +0.37 to +0.56  0    +0.047 to +0.062  0, 0, 0, 0  --              1398470 to 1406657
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
@@ -38,4 +40,6 @@ Record                           Commit   Stage reached                 WNS     
 ``shift`` mode's setup slack, and the route-margin rows the range over the
 four seeds at 4 threads. The 1.1 rows are of the change on the 1.0 layout;
 the first had gate copies that the view check could not prove. The 1.2 row
-is of the metal-only change on the 1.1 layout.
+is of the metal-only change on the 1.1 layout. The 1.2C rows are of the compact
+variant's own layout at 65% starting utilization, the range over the four
+seeds at 4 threads.
