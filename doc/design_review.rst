@@ -10,7 +10,9 @@ cluster energy ``E_MIN`` and spare cells as an engineering change on the
 routed 1.0 layout. Cases R6-1 to R6-3 come from reading release 1.1, and R7-1
 to R7-3 from a review of the plan of release 1.2, which adds the read-only
 ``ID`` register from the 1.1 spare cells by a change of the metal layers
-alone. Each row gives
+alone. Cases R8-1 to R8-3 come from reading release 1.2, and R9-1 to R9-4
+from a review of the plan of release 1.2C, the compact variant, which hardens
+the 1.2 function as a new layout at 65% starting utilization. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The results of
 those runs are in the README and in ``runs/``.
@@ -179,3 +181,38 @@ those runs are in the README and in ``runs/``.
      - serious
      - The interface document and the integration notes give the probe: write 1 to ``E_MIN``, read it back without an apply (1.1 returns 1, 1.0 returns 0), and write the old value back.
      - ``config`` (1.2 testbench runs the probe)
+   * - R8-1
+     - The 1.2 change rerouted the tie nets of spare groups 21, 32 and 51 and shifted two ``core_clk`` branches, with no cause in the run record; every changed wire of a metal fix costs review and risk.
+     - moderate
+     - The 1.2 run record gives the cause of each of the eight nets: four Metal2 neighbours over or beside the newly connected spare pins of groups 1 and 8, and three tie nets whose 1.1 wires closed a ring through the ``mux2`` A0 pin and were routed again as trees; ``net8471`` is left without a cause. The released 1.2 layout stays as it is. The variant's ties are row-local, and a ring check of its tie nets belongs to part 2.
+     - 1.2 run record (section on the nets changed beyond the connections); ring check on the routed 1.2C layout: part 2, not run
+   * - R8-2
+     - The 1.2 fix cost seven masks because 1.1 Metal2 wires run over spare inputs that the ties reached on Metal1, so the router needed Via3 and Metal4.
+     - serious
+     - The variant's spares are tied within their own rows. A keep-out that took half the Metal2 and Metal3 capacity over each group at global routing was tried and dropped, because it acts on global routing only and caused overflow at three of four placer seeds.
+     - Pin-access probe of every spare input on Metal1 to Metal3 with the routed wires held: part 2, not run
+   * - R8-3
+     - ``make metal`` checked the 1.0 and 1.1 final DEFs against their records but not the 1.2 final DEF.
+     - moderate
+     - ``make metal-final`` builds the 1.1 and 1.2 layouts and checks the 1.2 final DEF against the 1.2 record's sha256; ``make metal`` and every variant target run it, and the variant's pins are read from that DEF only after it.
+     - ``metal-final`` in ``compact-ci`` (PASS, sha256 4d72f9e3...), 1.2C part 1 run record
+   * - R9-1
+     - The product stage's registers no longer fit one column clear of the TopMetal1 straps, and the strap check tested only a stage's first column.
+     - serious
+     - The variant's column script counts every column, the extra ones too, in the column pitch and moves each to the nearest place 2.4 um clear of a strap; the floorplan check's ``lane_columns`` item tests every lane register against every strap. Stage 4 has 148 bits here and takes two columns.
+     - ``compact-check-floorplan`` (``lane_columns``, 10 columns, 0 registers too close), ``compact-probe-checks`` (a stage 4 register under a strap fails), global route at four seeds without overflow (1.2C part 1); bit-slice sites after routing: part 2
+   * - R9-2
+     - Nothing kept the pin order: a fresh synthesis and shorter edge regions would give another order unseen.
+     - serious
+     - ``compact/pins.tcl`` reads each edge's order from the checked 1.2 final DEF and places the pins in that order; the variant's configuration has a ``[frozen]`` table with the 1.2 final DEF as start that keeps ports and pin order, and the floorplan check compares the order too.
+     - ``compact-check-floorplan`` (``pin_order_*``), ``compact-probe-checks`` (swapped pins and a missing reference fail), frozen check on the placed variant (ports and pin order, 0 changes); the frozen check of the 1.2C sign-off run: part 2
+   * - R9-3
+     - The die bound would be locked before the outline exists, from an estimate with less margin than the repository's own measures differ by.
+     - serious
+     - The variant's locked limits have no die-area goal yet. The floorplan check reports the starting utilization (65.00%, core 2,006,465 um2, die 2,072,429 um2); the goal is to be the built die plus 1 um2.
+     - ``compact-check-floorplan`` (``utilization``), ``compact-probe-checks`` (a 60% target fails); the die-area goal in the 1.2C release run: part 2
+   * - R9-4
+     - The variant's settings and spares would reach into the released builds, whose stages source ``flow/settings.tcl`` and whose only spare code is ``eco/spares.tcl``, and spares placed before the scan swap would stop the stitcher.
+     - serious
+     - The variant has its own settings, stages, spare stage, make include and build folder, run only by its own targets; spares go in after scan stitching, outside the 65%; every input of 1.0, 1.1 and 1.2 stays byte-identical.
+     - 1.2C part 1 run record (difference against 6817782, three DEFs rebuilt to their sha256 in the same build); the release run: part 2
