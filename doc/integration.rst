@@ -439,10 +439,12 @@ Cell                   Count
 The change rewires the spares and cuts the 1.1 wires that led to the moved
 pins, and the router routes the new connections with the 1.1 wires of every
 other net kept. 40 nets changed their wires: the 15 new ones, the 17 whose
-pins the change moves or adds to, 5 neighbours that the router shifted (two
-of them ``core_clk`` branches near the register bank), and the tie nets of
-three distant spare groups, which the router routed again for no reason the
-run shows. These mask layers changed and must be cut again:
+pins the change moves or adds to, 4 neighbours that the router shifted by a
+track or lifted to Metal4 beside the newly connected spare pins (two of them
+``core_clk`` branches near the register bank), the tie nets of three distant
+spare groups, whose 1.1 wires closed a ring through a spare pin and were
+routed again as trees, and one distant net, ``net8471``, for which the run
+record finds no cause. These mask layers changed and must be cut again:
 
 ==============================  ===================================================
 Mask layers                     Change
@@ -477,3 +479,75 @@ The new logic lies between the AHB inputs and the ``HRDATA`` registers on
 worst setup slack at the slow corner +5.284 ns, both from the flow's timing of
 the extracted layout. The block's margins are those of 1.1 within 0.001 ns,
 and the insertion delay and skew of both clocks are unchanged.
+
+Release 1.2C, the compact variant
+---------------------------------
+
+Release 1.2C is the 1.2 function hardened again as a smaller macro for a
+smaller slot: a new layout from synthesis at 65% starting utilization, in
+place of 53%. It is in progress: its floorplan, placement and global routing
+are built and judged (run record *Release 1.2C, part 1*), and its routing,
+sign-off and hand-off views are not yet made. The figures below are of that
+first part and may change in the second.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` (0x3C) reads 0x0000_0102 in 1.2C as in 1.2, because the function and
+the register map are those of 1.2. Software cannot tell the two macros
+apart through the block. The chip tells the variants apart by its own
+identification, that is by the chip's own ID or version register, which
+names the macro that the chip carries. The ``E_MIN`` probe still tells 1.0
+from the later releases.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+==========================================  ===============================
+Item                                        1.2C (part 1)
+==========================================  ===============================
+Die                                         1813.44 x 1142.82 um,
+                                            2,072,429 um2
+Core, 3736 sites by 296 rows                1793.28 x 1118.88 um
+Starting utilization, flops at scan area    65.00%
+Against 1.x                                 17.8% less die area
+==========================================  ===============================
+
+The SRAMs keep their places relative to the edges: the cluster SRAMs in the
+west corners, the track SRAMs on the north edge, the queue banks in the
+south-east corner, now 40 um in from the east edge. Every interface keeps its
+edge, pin layer and the order of its pins along the edge from the 1.2
+layout, but the pins sit closer together over shorter stretches of each
+edge:
+
+=====  ==========  ===========================
+Edge   Pins        Stretch of the edge (um)
+=====  ==========  ===========================
+West   134         y 234.99 to 905.31
+North  43          x 1718.64 to 1799.28
+East   83          y 145.95 to 214.83
+South  104         x 812.40 to 960.72
+=====  ==========  ===========================
+
+The chip's floorplan must therefore move the neighbours' pins to the new
+places; their order stays. The chip's TopMetal2 straps are again assumed
+100 um apart for each net, and the feed points are written for the new
+outline (264 for VDD and 264 for VSS, in the variant's sign-off
+configuration).
+
+Spares
+~~~~~~
+
+1.2C has 59 spare groups of the 1.1 mix (590 spare cells, 1.78% of the
+logic cells) and 236 tie cells, placed anew for the new layout, so the
+spare names and places of 1.1 and 1.2 do not carry over. A metal fix of
+1.2C is a change of the 1.2C layout.
+
+What is not yet given
+~~~~~~~~~~~~~~~~~~~~~
+
+Timing views, insertion delay and skew, the abstract, power, IR drop and the
+GDS of 1.2C come with its second part. The merger read path into the queue
+SRAMs is estimated at 3.03 ns inside the block after global routing, against
+the 2.9 ns share, and is to be brought back within the share before
+release.
