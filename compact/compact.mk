@@ -149,12 +149,12 @@ compact-probe-checks: compact-spares
 
 # Feed points of the variant's outline, and a check that the committed ones follow its settings
 compact-feed-points:
-	$(PYTHON) scripts/feed_points.py compact/settings.tcl $(COMPACT_FEEDS)
+	$(PYTHON) scripts/feed_points.py compact/settings.tcl $(COMPACT_FEEDS) --target compact-feed-points
 
 check-compact-feed-points:
 	@echo "== compact feed points"
 	@mkdir -p $(COMPACT_BUILD)
-	@$(PYTHON) scripts/feed_points.py compact/settings.tcl $(COMPACT_BUILD)/feeds.toml
+	@$(PYTHON) scripts/feed_points.py compact/settings.tcl $(COMPACT_BUILD)/feeds.toml --target compact-feed-points
 	@diff -u $(COMPACT_FEEDS) $(COMPACT_BUILD)/feeds.toml > /dev/null || \
 		{ echo "FAIL $(COMPACT_FEEDS) differs from the settings: run make compact-feed-points"; exit 1; }
 	@echo "PASS $(COMPACT_FEEDS) follows the settings"
