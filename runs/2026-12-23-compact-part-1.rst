@@ -39,7 +39,8 @@ commit of release 1.2::
     $ git diff --stat 6817782 -- Makefile scripts
      Makefile                    |   4 +-
      scripts/check_floorplan.tcl | 163 +++++++++++++++++++++++++++++++++++++++++---
-     2 files changed, 158 insertions(+), 9 deletions(-)
+     scripts/feed_points.py      |   7 +-
+     3 files changed, 162 insertions(+), 12 deletions(-)
 
 ``flow/settings.tcl``, every flow script, ``eco/spares.tcl`` and the 1.1
 and 1.2 make rules (``eco/eco.mk``, ``eco/metal.mk``, ``eco/views.mk``,
@@ -49,7 +50,9 @@ adds a prerequisite to ``make metal`` (the check of the 1.2 DEF, R8-3) and
 to ``make ci`` (``compact-ci``), and leaves every rule of 1.x as it was. The
 floorplan check is a check, not a build input: its new items run only on
 request, and on 1.0 (``make check-floorplan``) it runs the items it ran
-before and now says which groups it left out. The three rebuilt DEFs above
+before and now says which groups it left out. The feed-point writer takes the
+name of the make target for its header; the 1.x feed-point file comes out
+byte-identical (``make check-feed-points`` passes). The three rebuilt DEFs above
 match their records.
 
 Outline
@@ -460,8 +463,6 @@ Open and not checked
 - R8-2: the pin access of every spare input on Metal1 to Metal3 and the
   rings of the tie nets are not checked; both need the routed layout. The
   capacity keep-out over the groups was dropped (run C).
-- The feed-point file's header names ``make feed-points``, the 1.x target;
-  the variant's file is written by ``make compact-feed-points``.
 - ``compact/spares.tcl`` repeats most of ``eco/spares.tcl``, and the start of
   ``compact/bitslice.tcl`` repeats ``flow/bitslice.tcl``, because the 1.x
   files must stay byte-identical.
