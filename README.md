@@ -30,6 +30,12 @@ then 1.1, then 1.2.
 | 1.1 | b398605 | 6294f16 (figures in b99c41b), SIGNOFF PASS (`runs/2026-12-23-release-1-1.rst`) | b398605, SIGNOFF PASS for 1.0 and 1.1 | `E_MIN` and spare cells, as a change on the 1.0 layout |
 | 1.2 | 2289fe5 | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | 2289fe5, SIGNOFF PASS for 1.0, 1.1 and 1.2 | `ID` register from the spares, a metal-only change of the 1.1 layout |
 
+Release 1.2C, in progress, hardens the 1.2 function again as a smaller
+macro at 65% starting utilization (die 1813.44 x 1142.82 um, 17.8% less
+area), a new layout from synthesis of the 1.2 sources with its own settings,
+stages and make include in `compact/` and its build folder `build/compact`
+(see "Release 1.2C" below).
+
 The repository carries no tags, so the table names each release by its
 commit.
 The RTL of 1.0 is frozen at commit 3e55854, and 1.1 and 1.2 change it only
@@ -82,6 +88,45 @@ command's bench leaves out because that bench must reach nothing inside the
 design. `make lane-latency` runs it in CI.
 
 The block is one level, so no flat timing across a hierarchy is needed.
+
+## Release 1.2C (in progress)
+
+Part 1, floorplan through global routing, is closed as of commit dd6c7d0
+(run record `runs/2026-12-23-compact-part-1.rst`, figures from that commit's
+working build):
+
+- Structure: `compact/settings.tcl` states what differs from
+  `flow/settings.tcl`; every input of the 1.0, 1.1 and 1.2 builds is
+  byte-identical to commit 6817782, and the three layouts rebuild to their
+  records' sha256. `make metal-final` checks the 1.2 final DEF against its
+  record before the variant reads its pin order from it.
+- Outline at 65.00% (floorplan check), core 1793.28 x 1118.88 um (2,006,465
+  um2), die 1813.44 x 1142.82 um (2,072,429 um2), 296 rows of 3736 sites.
+- Floorplan check (`make compact-check-floorplan`): all items pass,
+  including the starting utilization, every lane column clear of the
+  TopMetal1 straps (10 columns, stage 4 in two), each edge's pins in the 1.2
+  order, the scan chains and the spares outside them. Its new items each
+  failed on a bad input (`make compact-probe-checks`).
+- Global routing without overflow at placer seeds 1 to 4
+  (`make compact-route-margin`), from 0, 38, 4 and 1 tracks before the
+  floorplan and spare fixes of the run record.
+- Placed setup at slow +0.722 ns (spares stage, ideal clocks), +0.039 ns
+  after the clock tree, +0.031 ns at global route with placement parasitics
+  (`make compact-placed-timing`), worst paths listed by class.
+- Equivalence of the placed netlist to the 1.2 RTL, and the sign-off
+  command's early check on the placed variant (lock, constrained,
+  exceptions, sdc: PASS; SIGNOFF PARTIAL as an early run is) and its frozen
+  check of ports and pin order against the 1.2 final DEF (0 changes).
+- CI takes the variant through global routing (`compact-ci` in `make ci`).
+
+Open, for part 2: detailed routing, the sign-off run of
+`signoff/vertex_selector_compact.toml`, the die-area goal in the locked
+limits, the release run, the hand-off views, and the pin-access probe and
+tie-ring check of the spares. The merger read path is estimated at 3.031 ns
+inside the block at global route against the 2.907 ns share (2.090 ns at
+placement, before the hold delay cells of the tree stage), so it must be
+fixed before release; the run record gives the cause. No figure of 1.2C is
+signed off.
 
 ## Release 1.2
 
@@ -206,7 +251,7 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, and the model tests and source checks of the patched 1.1 and 1.2 sources |
+| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`) |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
 | `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`) and 1.2 (`make metal`) |
@@ -215,6 +260,12 @@ tool runs each step.
 | `make eco-antenna-strict`, `make metal-antenna-strict`, `make eco-lane-latency`, `make metal-lane-latency` | The stricter antenna deck and the lane latency checker on 1.1 and 1.2 |
 | `make eco-sources`, `make eco-signoff-checks` | The patched copy of the sources, and its lock, design, bench, coverage and mutant checks (in CI) |
 | `make route-margin` | Global routing from placer seeds 1 to 4, each in `build/seeds/` |
+| `make compact-ci` | The compact variant 1.2C through global routing, as CI runs it: the checked 1.2 layout, synthesis of the 1.2 sources, floorplan, placement, spares, clock tree, global route, equivalence, feed points, floorplan check and probes, placed timing and the early sign-off |
+| `make compact-groute`, `make compact-spares`, `make compact-equiv`, `make compact-check-floorplan`, `make compact-probe-checks`, `make compact-placed-timing`, `make compact-early` | The variant's stages and checks one by one, in `build/compact` |
+| `make compact-route-margin` | The variant's global routing from placer seeds 1 to 4, each in `build/compact/seeds/` |
+| `make compact-pictures` | The variant's floorplan and placement pictures and its congestion map |
+| `make compact-feed-points`, `make check-compact-feed-points` | The variant's feed points, written from its settings, and their check |
+| `make metal-final` | The 1.1 and 1.2 layouts, and the check of the 1.2 final DEF against its record |
 | `make antenna-strict` | The kit's antenna deck in a stricter copy, on the final GDS |
 | `make feed-points` | The feed points of the IR analysis, written from the floorplan settings |
 | `make check-scan`, `make check-xprop`, `make check-bitslice`, `make check-views` | Scan shift through every chain, four-state reset check, bit-slice placement, hand-off views |
@@ -236,6 +287,7 @@ integration notes.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
 | `eco/` | The 1.1 change (the patch, the netlist difference, the layout script, the spare groups) and the 1.2 change (the patch, the connections, the wire cuts, the routing script, the frozen-table generator), with their make rules |
-| `signoff/` | Sign-off configurations of 1.0, 1.1 and 1.2, locked limits, the generated feed points and frozen tables |
+| `compact/` | The compact variant 1.2C: settings, stage scripts, pins in the 1.2 order, lane columns, the density strip round queue bank 1, spares, placed timing, pictures and the congestion map, and its make rules |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2 and 1.2C, locked limits, the generated feed points and frozen tables |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
