@@ -401,14 +401,43 @@ reason to size it up. The 1.0 path also carries two delay cells.
 
 The estimate thus misses the share by 0.124 ns at global route, and the
 project's merger budget check on the routed variant (part 2) will fail
-unless the cause is fixed there. One fix was tried and dropped: raising the
-setup uncertainty of the queue SRAMs' clock pins, for repair only, by the
-difference between the share and the setup check, measured when the
-constraints are read. Measured before repair, it came to 0.03 to 0.045 ns,
-took the tree stage from 2.902 to 2.877 ns, and moved the default seed's
-global route to 1 track of overflow in the channel, so it stays out. Fixes
-for part 2: hold delay cells on the register branches rather than on the
-shared stretch, and a constraint that holds the share during repair.
+unless the cause is fixed there. Three fixes were tried on the default seed
+and dropped; none is in the committed scripts:
+
+=============================================  ===============  ===============  ===========================
+Try, for repair only                           Tree stage       Global route     Why dropped
+=============================================  ===============  ===============  ===========================
+Setup uncertainty at the queue SRAMs' clock    2.902 to 2.877   not reached      measured before repair it
+pins raised by the gap between the share and   ns                                came to 0.03 to 0.045 ns;
+the setup check                                                                  1 track of overflow in the
+                                                                                 channel at global route
+Every net from the port to the address pins    hold -0.195 ns   not reached      the port's own path needs
+kept free of buffers, so that hold delay goes                                    hold delay: without delay
+on the registers' own branches                                                   cells it misses hold by
+                                                                                 0.14 ns at fast (min input
+                                                                                 delay 0); the port net
+                                                                                 could then take no diode
+A max-delay bound per address pin, from the    2.902 to 2.884   3.031 to 3.016   0.02 ns gained
+port latency, the period and the pin's setup   ns               ns
+time
+=============================================  ===============  ===============  ===========================
+
+So the path needs hold delay on its short branches only, where it does not
+lengthen the long ones, with its front sized up; that is for part 2, with
+routed parasitics.
+
+The trials also showed that the global route stage, whose order the variant
+keeps from 1.x, reads the constraints before the wires are estimated, so
+the registers' mean clock arrival from which the port budgets count comes
+out at 1.111 ns instead of 1.734 ns at slow on the variant (not measured on
+1.x), and the repair on the global
+routes sees the port paths with that earlier launch. Reading them after the
+estimate took the merger estimate at global route from 3.031 to 2.937 ns,
+but gave seed 3 two tracks of horizontal overflow at the east end of the
+queue channel (x 1750 to 1757 um, y 209 to 223 um), where the merger ports
+are, so it was left out of part 1. The 1.x route stage reads them in the
+same order. The sign-off timing reads the constraints with the extracted
+parasitics and is not affected.
 
 Early sign-off
 --------------
@@ -459,7 +488,11 @@ Open and not checked
 - Part 2: detailed routing, the sign-off run, the die-area goal, the release,
   the bit-slice sites after routing, skew, hold at fast, IR drop and power.
 - The merger read path is estimated at 3.031 ns against the 2.907 ns share
-  at global route (above).
+  at global route (above); three tries to fix it were dropped.
+- The global route and route stages read the constraints before the wires
+  are estimated, in 1.x and in the variant, so the port budgets count from
+  an arrival 0.62 ns early during their repair (above); left as it is in
+  part 1.
 - R8-2: the pin access of every spare input on Metal1 to Metal3 and the
   rings of the tie nets are not checked; both need the routed layout. The
   capacity keep-out over the groups was dropped (run C).
