@@ -88,4 +88,7 @@ min = 1000
 figure = "bench_decision_latency"
 max = 200
 
-# The die-area goal of the 65% outline is added once the outline is built
+# Outline: 65% starting utilization, 1.6:1, die 1813.44 x 1142.82 um (2,072,435.5 um2) as built
+[[goal]]
+figure = "die_area_um2"
+max = 2072437
