@@ -17,10 +17,19 @@ COMPACT_PLACE     = $(COMPACT_BUILD)/place/$(TOP).def
 COMPACT_SPARES    = $(COMPACT_BUILD)/spares/$(TOP).def
 COMPACT_CTS       = $(COMPACT_BUILD)/cts/$(TOP).def
 COMPACT_GROUTE    = $(COMPACT_BUILD)/groute/$(TOP).odb
+COMPACT_ROUTE     = $(COMPACT_BUILD)/route/$(TOP).odb
+COMPACT_FINAL     = $(COMPACT_BUILD)/final
+COMPACT_DEF       = $(COMPACT_FINAL)/$(TOP).def
+COMPACT_ODB       = $(COMPACT_FINAL)/$(TOP).odb
+COMPACT_NETLIST   = $(COMPACT_FINAL)/$(TOP).v
+COMPACT_SPEF      = $(foreach corner,$(CORNERS),$(COMPACT_FINAL)/$(TOP).$(corner).spef)
+COMPACT_GDS       = $(COMPACT_FINAL)/$(TOP).gds
+COMPACT_PICTURE   = $(COMPACT_FINAL)/$(TOP).png
 COMPACT_EQUIV     = $(COMPACT_REPORTS)/equiv.log
 COMPACT_SEEDS     = $(COMPACT_BUILD)/seeds
 
 .PHONY: metal-final compact-synth compact-floorplan compact-place compact-spares compact-cts compact-groute \
+	compact-route compact-eco compact-gds \
 	compact-equiv compact-check-floorplan compact-pictures compact-early compact-feed-points \
 	check-compact-feed-points compact-route-margin compact-probe-checks compact-ci compact compact-placed-timing
 
@@ -54,7 +63,7 @@ define compact_stage
 	BUILD_DIR=$(COMPACT_BUILD) PIN_ORDER_DEF=$(COMPACT_PIN_DEF) $(PNR_RUN) compact/run_$(1).tcl > $(COMPACT_REPORTS)/$(1).log 2>&1 \
 		|| { tail -30 $(COMPACT_REPORTS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(COMPACT_REPORTS)/$(1).time
-	@grep -E '^(Floorplan|Pins|Bit slice|Scan|Placement|Repair|Checks|Spares|Clock tree|Antenna|Global route|Timing|Saved)' \
+	@grep -E '^(Floorplan|Pins|Bit slice|Scan|Placement|Repair|Checks|Spares|Clock tree|Antenna|Global route|Timing|Saved|Routing|ECO|Merger hold: [0-9]+ delay)' \
 		$(COMPACT_REPORTS)/$(1).log || true
 	@cat $(COMPACT_REPORTS)/$(1).time
 endef
@@ -66,11 +75,14 @@ COMPACT_PLACE_INPUTS = $(COMPACT_FLOORPLAN) constraints/$(TOP).func.sdc $(COMPAC
 	compact/bitslice.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/checks.tcl flow/stages.tcl \
 	$(wildcard $(PNR_HOOKS)/global_place.tcl)
 COMPACT_SPARES_INPUTS = $(COMPACT_PLACE) $(COMPACT_SETTINGS) compact/run_spares.tcl compact/spares.tcl flow/stages.tcl
-COMPACT_LATE_INPUTS = constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) flow/stages.tcl
+COMPACT_LATE_INPUTS = constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) flow/stages.tcl compact/merger_hold.tcl
 COMPACT_CTS_INPUTS = $(COMPACT_SPARES) $(COMPACT_LATE_INPUTS) compact/run_cts.tcl flow/cts.tcl flow/cts_repair.tcl \
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
 COMPACT_GROUTE_INPUTS = $(COMPACT_CTS) $(COMPACT_LATE_INPUTS) compact/run_global_route.tcl \
 	flow/global_route.tcl
+COMPACT_ROUTE_INPUTS = $(COMPACT_GROUTE) $(COMPACT_LATE_INPUTS) compact/run_route.tcl flow/detail_route.tcl
+COMPACT_ECO_INPUTS = $(COMPACT_ROUTE) $(COMPACT_LATE_INPUTS) compact/run_eco.tcl flow/eco.tcl
+COMPACT_GDS_INPUTS = $(COMPACT_DEF) flow/settings.tcl flow/merge_gds.py
 COMPACT_EQUIV_INPUTS = $(COMPACT_BUILD)/place/$(TOP).v $(METAL_RTL) tools/equiv.sh tools/tools.mk flow/settings.tcl
 
 $(eval $(call compact_stamp,floorplan,$(COMPACT_FLOORPLAN_INPUTS),$(PNR) -version))
@@ -78,6 +90,9 @@ $(eval $(call compact_stamp,place,$(COMPACT_PLACE_INPUTS),$(PNR) -version; echo 
 $(eval $(call compact_stamp,spares,$(COMPACT_SPARES_INPUTS),$(PNR) -version))
 $(eval $(call compact_stamp,cts,$(COMPACT_CTS_INPUTS),$(PNR) -version))
 $(eval $(call compact_stamp,groute,$(COMPACT_GROUTE_INPUTS),$(PNR) -version; echo ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)))
+$(eval $(call compact_stamp,route,$(COMPACT_ROUTE_INPUTS),$(PNR) -version))
+$(eval $(call compact_stamp,eco,$(COMPACT_ECO_INPUTS),$(PNR) -version))
+$(eval $(call compact_stamp,gds,$(COMPACT_GDS_INPUTS),$(KLAYOUT) -v))
 $(eval $(call compact_stamp,equiv,$(COMPACT_EQUIV_INPUTS),$(EQUIVALENCE) --version))
 
 # Synthesis of the 1.2 sources, with the script and settings of 1.x
@@ -99,6 +114,20 @@ $(COMPACT_CTS): $(COMPACT_BUILD)/stamps/cts.hash
 $(COMPACT_GROUTE): $(COMPACT_BUILD)/stamps/groute.hash
 	$(call compact_stage,global_route)
 
+$(COMPACT_ROUTE): $(COMPACT_BUILD)/stamps/route.hash
+	$(call compact_stage,route)
+
+$(COMPACT_ODB) $(COMPACT_DEF) $(COMPACT_NETLIST) $(COMPACT_SPEF) &: $(COMPACT_BUILD)/stamps/eco.hash
+	$(call compact_stage,eco)
+
+# Cells and SRAMs merged from the kit's GDS
+$(COMPACT_GDS): $(COMPACT_BUILD)/stamps/gds.hash
+	@echo "== compact GDS"
+	@sram_masters=$$(tclsh <<< 'source flow/settings.tcl; puts $$sram_masters'); \
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(COMPACT_DEF) -rd gds_file_out=$@ \
+		-rd "sram_masters=$$(echo $$sram_masters)" > $(COMPACT_REPORTS)/gds.log 2>&1 || { tail -20 $(COMPACT_REPORTS)/gds.log; exit 1; }
+	@grep -E '^GDS: wrote' $(COMPACT_REPORTS)/gds.log
+
 # The stages in order, each after the 1.2 layout and the synthesis exist
 compact-floorplan:
 	@$(MAKE) --no-print-directory metal-final
@@ -116,6 +145,15 @@ compact-cts: compact-spares
 
 compact-groute: compact-cts
 	@$(MAKE) --no-print-directory $(COMPACT_GROUTE)
+
+compact-route: compact-groute
+	@$(MAKE) --no-print-directory $(COMPACT_ROUTE)
+
+compact-eco: compact-route
+	@$(MAKE) --no-print-directory $(COMPACT_DEF)
+
+compact-gds: compact-eco
+	@$(MAKE) --no-print-directory $(COMPACT_GDS)
 
 # Equivalence of the placed netlist with the 1.2 RTL
 $(COMPACT_EQUIV): $(COMPACT_BUILD)/stamps/equiv.hash

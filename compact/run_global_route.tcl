@@ -3,9 +3,13 @@
 source compact/settings.tcl
 source flow/setup.tcl
 source flow/stages.tcl
+source compact/merger_hold.tcl
 read_def $build_dir/cts/$top.def
-read_tree_constraints
+# Estimate the wires before the constraints are read, so that the port budgets count from the
+# registers' mean clock arrival with the tree's wires, as sign-off counts it with the extracted ones
 set_wire_estimates
+estimate_parasitics -placement
+read_tree_constraints
 
 source flow/global_route.tcl
 

@@ -39,6 +39,9 @@ set queue_route_channel 40.0
 set queue_west_strip 30.0
 set queue_west_density 25
 
+# The queue banks, whose address pins the merger read path ends at (compact/merger_hold.tcl)
+set queue_sram_pattern {u_queue.*.u_macro}
+
 # Power grid
 # The TopMetal1 straps keep the pitch and offset of 1.x, so the free gaps between them are again
 # 30.5 um wide beside the 2.4 um clearance
