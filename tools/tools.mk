@@ -20,3 +20,7 @@ SIMULATE        = tools/simulate.sh
 # Equivalence
 EQUIVALENCE    ?= eqcheck
 EQUIVALENCE_RUN = tools/equiv.sh
+
+# The router's line with the count of violations after each of its iterations, as an extended
+# regular expression whose last number is the count
+ROUTER_ITERATION_LINE = Number of violations = [0-9]+
