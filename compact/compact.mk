@@ -29,7 +29,7 @@ COMPACT_EQUIV     = $(COMPACT_REPORTS)/equiv.log
 COMPACT_SEEDS     = $(COMPACT_BUILD)/seeds
 
 .PHONY: metal-final compact-synth compact-floorplan compact-place compact-spares compact-cts compact-groute \
-	compact-route compact-eco compact-gds \
+	compact-route compact-eco compact-gds compact-route-seeds \
 	compact-equiv compact-check-floorplan compact-pictures compact-early compact-feed-points \
 	check-compact-feed-points compact-route-margin compact-probe-checks compact-ci compact compact-placed-timing
 
@@ -235,6 +235,36 @@ compact-route-margin-%:
 		COMPACT_PIN_DEF=$(COMPACT_SEEDS)/pin_reference.def > $(COMPACT_SEEDS)/$*.log 2>&1; \
 	echo $$? > $(COMPACT_SEEDS)/$*.status
 
+# Detailed routing and closure of the four placements, each in its seed's folder (R10-4 of the
+# design review), with the violations after each of the router's iterations and at the end, setup
+# and hold after closure and the merger read path. Run side by side as make -j 4 compact-route-seeds
+# THREADS=4, after compact-route-margin.
+compact-route-seeds: $(addprefix compact-route-seed-,$(COMPACT_SEED_LIST))
+	@echo "== compact detailed routing by seed"
+	@failed=0; \
+	for seed in $(COMPACT_SEED_LIST); do \
+		dir=$(COMPACT_SEEDS)/$$seed; \
+		if [ "$$(cat $$dir.route_status 2>/dev/null)" != 0 ] || [ ! -f $$dir/final/$(TOP).def ]; then \
+			echo "FAIL seed $$seed: stopped before the closure stage was saved, see $$dir.route.log"; failed=1; continue; fi; \
+		iterations=$$(grep -hoE '$(ROUTER_ITERATION_LINE)' $$dir/reports/route.log | grep -oE '[0-9]+$$' | paste -sd' '); \
+		routed=$$(grep -h '^Routing:' $$dir/reports/route.log | tail -1); \
+		final=$$(grep -h '^ECO: saved with' $$dir/reports/eco.log | tail -1 | sed 's/^ECO: saved with //'); \
+		timing=$$(grep -h '^Timing eco' $$dir/reports/eco.log | sed 's/^Timing eco: //'); \
+		merger=$$(grep -h 'merger_budget' $$dir/reports/merger_path_slow.log); \
+		echo "seed $$seed: router iterations $${iterations:-none found}; $${routed:-no routing line}; final $${final:-no figure}; $${timing:-no timing}"; \
+		echo "seed $$seed: $${merger:-no merger figure}"; \
+		if [ -z "$$iterations" ] || [ -z "$$final" ] || ! echo "$$final" | grep -q '^0 routing violations and 0 antenna'; then failed=1; fi; \
+		if ! echo "$$merger" | grep -q '^PASS'; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+compact-route-seed-%:
+	@$(MAKE) --no-print-directory $(COMPACT_SEEDS)/$*/final/$(TOP).def COMPACT_BUILD=$(COMPACT_SEEDS)/$* PLACE_SEED=$* \
+		COMPACT_PIN_DEF=$(COMPACT_SEEDS)/pin_reference.def > $(COMPACT_SEEDS)/$*.route.log 2>&1; \
+	echo $$? > $(COMPACT_SEEDS)/$*.route_status
+	@BUILD_DIR=$(COMPACT_SEEDS)/$* MERGER_CORNER=slow MERGER_REPORT=$(COMPACT_SEEDS)/$*/reports/merger_path_slow.rpt \
+		$(PNR_RUN) scripts/merger_path.tcl > $(COMPACT_SEEDS)/$*/reports/merger_path_slow.log 2>&1 || true
+
 # Setup at the slow corner on the placed variant, worst paths by class and the merger read path estimate
 # PLACED_STAGES names the stages to time: spares with ideal clocks, cts and groute with the built tree.
 PLACED_STAGES ?= spares cts
@@ -276,3 +306,137 @@ compact-pictures: compact-cts
 		|| { tail -20 $(COMPACT_PICTURES)/congestion.log; exit 1; }
 	@$(PYTHON) compact/congestion_map.py $(COMPACT_PICTURES)/congestion.csv $(COMPACT_REPORTS)/floorplan.log \
 		$(COMPACT_BUILD)/spare_groups.txt $(COMPACT_PICTURES)/congestion.png | tee $(COMPACT_PICTURES)/congestion.txt
+
+# Picture of the routed variant
+$(eval $(call compact_stamp,final_picture,$(COMPACT_DEF) flow/settings.tcl flow/final_picture.tcl,$(OPENROAD) -version))
+
+$(COMPACT_PICTURE): $(COMPACT_BUILD)/stamps/final_picture.hash
+	@QT_QPA_PLATFORM=offscreen BUILD_DIR=$(COMPACT_BUILD) $(OPENROAD) -no_init -no_splash -exit flow/final_picture.tcl \
+		> $(COMPACT_REPORTS)/final_picture.log 2>&1 || { tail -20 $(COMPACT_REPORTS)/final_picture.log; exit 1; }
+	@echo "Picture in $@"
+
+# Hand-off views of 1.2C, one session for each mode and corner, and the abstract, netlist, parasitics
+# and constraints
+COMPACT_VIEWS_DIR   = $(COMPACT_BUILD)/views
+COMPACT_VIEW_LIBS   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(COMPACT_VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+COMPACT_VIEW_LAYOUT = $(COMPACT_VIEWS_DIR)/$(TOP).lef $(COMPACT_VIEWS_DIR)/$(TOP).v \
+	$(foreach mode,$(VIEW_MODES),$(COMPACT_VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),$(COMPACT_VIEWS_DIR)/$(TOP).$(corner).spef)
+COMPACT_VIEW_INPUTS = $(COMPACT_ODB) $(COMPACT_DEF) $(COMPACT_SPEF) $(SDC_FILES) flow/settings.tcl flow/views.tcl \
+	flow/views_layout.tcl scripts/lef_antenna.py
+# Sign-off run that the timing views are compared with: VIEWS_SIGNOFF if it is given, else the 1.2C run
+COMPACT_VIEWS_SIGNOFF = $(if $(filter command line environment,$(origin VIEWS_SIGNOFF)),$(VIEWS_SIGNOFF),$(COMPACT_SIGNOFF))
+
+$(eval $(call compact_stamp,views,$(COMPACT_VIEW_INPUTS),$(PNR) -version))
+
+$(COMPACT_VIEW_LIBS): $(COMPACT_VIEWS_DIR)/$(TOP)_%.lib: $(COMPACT_BUILD)/stamps/views.hash
+	@echo "== timing view 1.2C $*"
+	@BUILD_DIR=$(COMPACT_BUILD) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(PNR_RUN) flow/views.tcl > $(COMPACT_REPORTS)/views_$*.log 2>&1 || { tail -20 $(COMPACT_REPORTS)/views_$*.log; exit 1; }
+	@grep -E '^Views' $(COMPACT_REPORTS)/views_$*.log
+
+$(COMPACT_VIEW_LAYOUT) &: $(COMPACT_BUILD)/stamps/views.hash
+	@echo "== layout views 1.2C"
+	@BUILD_DIR=$(COMPACT_BUILD) $(PNR_RUN) flow/views_layout.tcl > $(COMPACT_REPORTS)/views_layout.log 2>&1 \
+		|| { tail -20 $(COMPACT_REPORTS)/views_layout.log; exit 1; }
+	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(COMPACT_REPORTS)/views_layout.log
+
+.PHONY: compact-layout compact-views compact-check-views compact-checks compact-signoff compact-final-check \
+	compact-antenna-strict compact-check-spares compact-probe-spares
+
+compact-views: compact-eco
+	@$(MAKE) --no-print-directory $(COMPACT_VIEW_LIBS) $(COMPACT_VIEW_LAYOUT)
+
+# Views against the notes, the sign-off run of the variant and the 1.2 RTL
+compact-check-views: compact-views
+	@echo "== view check 1.2C"
+	@RTL_FILES="$(METAL_RTL)" $(PYTHON) scripts/check_views.py --views $(COMPACT_VIEWS_DIR) --notes doc/integration.rst \
+		--signoff $(COMPACT_VIEWS_SIGNOFF) --def $(COMPACT_DEF) \
+		--kit-liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib --modes $(VIEW_MODES) --corners $(CORNERS) \
+		--equivalence $(EQUIVALENCE_RUN) --build $(COMPACT_BUILD) --equivalence-log $(COMPACT_REPORTS)/check_views_equiv.log \
+		> $(COMPACT_REPORTS)/check_views.log 2>&1; \
+	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(COMPACT_REPORTS)/check_views.log; exit $$status
+
+# The routed variant, checked against the layout of its record run
+# COMPACT_FINAL_SHA is empty until the record run has given one.
+COMPACT_FINAL_SHA ?=
+
+compact-final-check: compact-eco
+	@echo "== 1.2C layout"
+	@sum=$$(sha256sum $(COMPACT_DEF) | cut -d' ' -f1); \
+	if [ -z "$(COMPACT_FINAL_SHA)" ]; then echo "FAIL no recorded layout of 1.2C to compare with (sha256 $$sum)"; exit 1; fi; \
+	if [ "$$sum" != "$(COMPACT_FINAL_SHA)" ]; then echo "FAIL $(COMPACT_DEF) is not the 1.2C layout (sha256 $$sum)"; exit 1; fi; \
+	echo "PASS $(COMPACT_DEF) is the 1.2C layout (sha256 $$sum)"
+
+compact-layout: compact-gds
+	@$(MAKE) --no-print-directory $(COMPACT_PICTURE) $(COMPACT_VIEW_LIBS) $(COMPACT_VIEW_LAYOUT)
+
+# The stricter antenna deck on the variant's GDS
+compact-antenna-strict: compact-gds
+	@$(MAKE) --no-print-directory antenna-strict-run ANTENNA_GDS=$(COMPACT_GDS) ANTENNA_DIR=$(COMPACT_BUILD)/antenna
+
+# Pin access of every spare input and the tie nets as trees, on the routed variant
+SPARE_LEFS = $(KIT_LEFS) $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef)
+
+compact-check-spares: compact-eco
+	@echo "== spare access and tie nets, 1.2C"
+	@$(PYTHON) scripts/check_spares.py --def $(COMPACT_DEF) --lef $(SPARE_LEFS) --report $(COMPACT_REPORTS)/check_spares.rpt \
+		> $(COMPACT_REPORTS)/check_spares.log 2>&1; \
+	status=$$?; grep -E '^(Spares|PASS|FAIL)' $(COMPACT_REPORTS)/check_spares.log; exit $$status
+
+# The same check on the routed 1.1 layout, whose groups 1 and 8 and three tie rings it must flag
+compact-probe-spares:
+	@echo "== spare access and tie nets, probe on the 1.1 layout (must fail)"
+	@[ -s $(ECO_DEF) ] || { echo "FAIL $(ECO_DEF) is missing: run make eco-layout first"; exit 1; }
+	@$(PYTHON) scripts/check_spares.py --def $(ECO_DEF) --lef $(SPARE_LEFS) --report $(COMPACT_REPORTS)/probe_spares.rpt \
+		> $(COMPACT_REPORTS)/probe_spares.log 2>&1; \
+	status=$$?; grep -E '^(Spares|PASS|FAIL)' $(COMPACT_REPORTS)/probe_spares.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL the check passed the 1.1 layout"; exit 1; fi; \
+	for group in g01 g08; do grep -q "spare_$${group}_" $(COMPACT_REPORTS)/probe_spares.log \
+		|| { echo "FAIL the check did not flag group $$group of the 1.1 layout"; exit 1; }; done; \
+	for net in spare_g21_ spare_g32_ spare_g51_; do grep -qE "ring.*$$net|$$net.*ring" $(COMPACT_REPORTS)/probe_spares.log \
+		|| { echo "FAIL the check did not flag the tie ring of $$net in the 1.1 layout"; exit 1; }; done; \
+	echo "PASS the check flags groups 1 and 8 and the tie rings of groups 21, 32 and 51 in the 1.1 layout"
+
+# The project's own checks of the routed variant
+compact-checks: compact-layout
+	@echo "== scan shift check, 1.2C"
+	@tests/scan/check_scan.sh $(COMPACT_NETLIST) $(COMPACT_BUILD)/scan_chains.txt $(COMPACT_BUILD)/checks/scan 2>&1 \
+		| tee $(COMPACT_REPORTS)/check_scan.log; exit $${PIPESTATUS[0]}
+	@echo "== reset X-propagation check, 1.2C"
+	@RTL_FILES="$(METAL_RTL)" tests/xprop/check_xprop.sh $(COMPACT_NETLIST) $(COMPACT_BUILD)/checks/xprop 2>&1 \
+		| tee $(COMPACT_REPORTS)/check_xprop.log; exit $${PIPESTATUS[0]}
+	@echo "== floorplan checks on the routed layout, 1.2C"
+	@CHECK_SETTINGS=compact/settings.tcl BUILD_DIR=$(COMPACT_BUILD) CHECK_DEF=$(COMPACT_DEF) \
+		FLOORPLAN_DEF=$(COMPACT_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(METAL_DEF) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_floorplan_final.log \
+		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
+	@echo "== bit-slice check, 1.2C"
+	@BUILD_DIR=$(COMPACT_BUILD) $(OPENROAD) -no_init -no_splash -exit scripts/check_bitslice.tcl 2>&1 \
+		| tee $(COMPACT_REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; exit $${PIPESTATUS[0]}
+	@for corner in $(CLOCK_CORNERS); do \
+		echo "== merger path $$corner, 1.2C"; \
+		BUILD_DIR=$(COMPACT_BUILD) MERGER_CORNER=$$corner MERGER_REPORT=$(COMPACT_REPORTS)/merger_path_$$corner.rpt \
+			$(PNR_RUN) scripts/merger_path.tcl > $(COMPACT_REPORTS)/merger_path_$$corner.log 2>&1 \
+			|| { grep -E '^(Merger path|PASS|FAIL)' $(COMPACT_REPORTS)/merger_path_$$corner.log; tail -5 $(COMPACT_REPORTS)/merger_path_$$corner.log; exit 1; }; \
+		grep -E '^(Merger path|PASS|FAIL)' $(COMPACT_REPORTS)/merger_path_$$corner.log; \
+		echo "== clock latency $$corner, 1.2C"; \
+		BUILD_DIR=$(COMPACT_BUILD) CLOCK_CORNER=$$corner CLOCK_REPORT=$(COMPACT_REPORTS)/clock_latency_$$corner.rpt \
+			$(PNR_RUN) scripts/clock_latency.tcl > $(COMPACT_REPORTS)/clock_latency_$$corner.log 2>&1 \
+			|| { tail -20 $(COMPACT_REPORTS)/clock_latency_$$corner.log; exit 1; }; \
+		grep -E '^Clock latency' $(COMPACT_REPORTS)/clock_latency_$$corner.log; \
+	done
+	@grep -h '^Design area' $(COMPACT_REPORTS)/eco_area.rpt | sed 's/^/Final utilization, closure stage: /'
+	@$(MAKE) --no-print-directory compact-check-spares
+	@$(MAKE) --no-print-directory compact-probe-spares
+	@$(MAKE) --no-print-directory compact-antenna-strict
+
+COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# Sign-off of 1.2C, then its views against that run and the project's own checks
+compact-signoff: compact-layout
+	@echo "== sign-off 1.2C"
+	$(SIGNOFF) run $(COMPACT_CONFIG) $(COMPACT_SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF)
+	@$(MAKE) --no-print-directory compact-check-views
+
+compact: compact-signoff compact-checks

@@ -209,7 +209,7 @@ those runs are in the README and in ``runs/``.
    * - R9-3
      - The die bound would be locked before the outline exists, from an estimate with less margin than the repository's own measures differ by.
      - serious
-     - The variant's locked limits have no die-area goal yet. The floorplan check reports the starting utilization (65.00%, core 2,006,465 um2, die 2,072,429 um2); the goal is to be the built die plus 1 um2.
+     - The variant's locked limits have no die-area goal yet. The floorplan check reports the starting utilization (65.00%, core 2,006,465 um2, die 2,072,435.5 um2); the goal is to be the built die plus 1 um2.
      - ``compact-check-floorplan`` (``utilization``), ``compact-probe-checks`` (a 60% target fails); the die-area goal in the 1.2C release run: part 2
    * - R9-4
      - The variant's settings and spares would reach into the released builds, whose stages source ``flow/settings.tcl`` and whose only spare code is ``eco/spares.tcl``, and spares placed before the scan swap would stop the stitcher.

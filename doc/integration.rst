@@ -507,7 +507,7 @@ Outline and pins
 Item                                        1.2C (part 1)
 ==========================================  ===============================
 Die                                         1813.44 x 1142.82 um,
-                                            2,072,429 um2
+                                            2,072,435.5 um2
 Core, 3736 sites by 296 rows                1793.28 x 1118.88 um
 Starting utilization, flops at scan area    65.00%
 Against 1.x                                 17.8% less die area

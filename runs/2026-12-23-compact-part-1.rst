@@ -72,12 +72,16 @@ Six SRAMs                                   646,006 um2
 Core for 65%                                2,006,465 um2
 Core, built                                 1793.28 x 1118.88 um, 3736 sites by
                                             296 rows of 3.78 um
-Die, 10.08 um margin on every side          1813.44 x 1142.82 um, 2,072,429 um2
+Die, 10.08 um margin on every side          1813.44 x 1142.82 um, 2,072,435.5 um2
 Aspect ratio of the core                    1.603:1, long edges north and south
 Starting utilization (floorplan check)      65.00% (32,792 cells and SRAMs,
                                             1,304,187 um2)
 1.x for comparison                          die 2001.12 x 1260.00 um, 2,521,411 um2
 ==========================================  ========================================
+
+An earlier version of this record gave the die as 2,072,429 um2, which is
+not the product of its sides. The figure above is corrected, and from part 2
+on the documents quote the sign-off command's ``die_area_um2``.
 
 The settings ask for 297 rows, because the floorplan snaps the core's lower
 edge up to the row grid and builds one row fewer, as in 1.0. The die is

@@ -101,7 +101,7 @@ working build):
   records' sha256. `make metal-final` checks the 1.2 final DEF against its
   record before the variant reads its pin order from it.
 - Outline at 65.00% (floorplan check), core 1793.28 x 1118.88 um (2,006,465
-  um2), die 1813.44 x 1142.82 um (2,072,429 um2), 296 rows of 3736 sites.
+  um2), die 1813.44 x 1142.82 um (2,072,435.5 um2), 296 rows of 3736 sites.
 - Floorplan check (`make compact-check-floorplan`): all items pass,
   including the starting utilization, every lane column clear of the
   TopMetal1 straps (10 columns, stage 4 in two), each edge's pins in the 1.2
