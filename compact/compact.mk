@@ -439,4 +439,4 @@ compact-signoff: compact-layout
 	$(SIGNOFF) run $(COMPACT_CONFIG) $(COMPACT_SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF)
 	@$(MAKE) --no-print-directory compact-check-views
 
-compact: compact-signoff compact-checks
+compact: compact-final-check compact-signoff compact-checks
