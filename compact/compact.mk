@@ -411,6 +411,7 @@ compact-checks: compact-layout
 		FLOORPLAN_DEF=$(COMPACT_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(METAL_DEF) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_floorplan_final.log \
 		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
+	@OPENROAD=$(OPENROAD) compact/probe_signal_layers.sh $(COMPACT_BUILD) $(METAL_DEF)
 	@echo "== bit-slice check, 1.2C"
 	@BUILD_DIR=$(COMPACT_BUILD) $(OPENROAD) -no_init -no_splash -exit scripts/check_bitslice.tcl 2>&1 \
 		| tee $(COMPACT_REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; exit $${PIPESTATUS[0]}

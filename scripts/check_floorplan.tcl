@@ -328,12 +328,15 @@ if {[wanted floorplan]} {
     }
     set top_signal_layer [lindex $signal_layers end]
     set wired_above {}
+    set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] ni $allowed} {
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $allowed} {
                 lappend wired_above [$net getName]
                 break
             }
