@@ -342,7 +342,7 @@ $(COMPACT_VIEW_LAYOUT) &: $(COMPACT_BUILD)/stamps/views.hash
 	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(COMPACT_REPORTS)/views_layout.log
 
 .PHONY: compact-layout compact-views compact-check-views compact-checks compact-signoff compact-final-check \
-	compact-antenna-strict compact-check-spares compact-probe-spares
+	compact-antenna-strict compact-check-spares compact-probe-spares compact-pin-table
 
 compact-views: compact-eco
 	@$(MAKE) --no-print-directory $(COMPACT_VIEW_LIBS) $(COMPACT_VIEW_LAYOUT)
@@ -441,3 +441,7 @@ compact-signoff: compact-layout
 	@$(MAKE) --no-print-directory compact-check-views
 
 compact: compact-final-check compact-signoff compact-checks
+
+# Pin coordinates of the routed variant for the integration notes
+compact-pin-table: compact-eco
+	$(PYTHON) scripts/pin_table.py $(COMPACT_DEF) doc/pins_1_2c.rst
