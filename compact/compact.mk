@@ -342,7 +342,7 @@ $(COMPACT_VIEW_LAYOUT) &: $(COMPACT_BUILD)/stamps/views.hash
 	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(COMPACT_REPORTS)/views_layout.log
 
 .PHONY: compact-layout compact-views compact-check-views compact-checks compact-signoff compact-final-check \
-	compact-antenna-strict compact-check-spares compact-probe-spares compact-pin-table
+	compact-antenna-strict compact-check-spares compact-probe-spares compact-pin-table compact-corner-picture
 
 compact-views: compact-eco
 	@$(MAKE) --no-print-directory $(COMPACT_VIEW_LIBS) $(COMPACT_VIEW_LAYOUT)
@@ -445,3 +445,11 @@ compact: compact-final-check compact-signoff compact-checks
 # Pin coordinates of the routed variant for the integration notes
 compact-pin-table: compact-eco
 	$(PYTHON) scripts/pin_table.py $(COMPACT_DEF) doc/pins_1_2c.rst
+
+# Close picture of the routed variant at the west end of the queue channel
+compact-corner-picture: compact-eco
+	@mkdir -p $(COMPACT_PICTURES)
+	@QT_QPA_PLATFORM=offscreen BUILD_DIR=$(COMPACT_BUILD) PICTURE_STAGE=corner \
+		$(OPENROAD) -no_init -no_splash -exit compact/picture.tcl > $(COMPACT_PICTURES)/corner.log 2>&1 \
+		|| { tail -20 $(COMPACT_PICTURES)/corner.log; exit 1; }
+	@grep '^Saved' $(COMPACT_PICTURES)/corner.log
