@@ -183,6 +183,19 @@ check some of the lane's stage-1 product bits rest on 20,000 random cycles
 rather than a proof, and the equivalence checker proves the placed netlist
 and the netlist view equal to the RTL in full.
 
+Known weakness, left unchanged: the global route and route stages
+(``flow/run_global_route.tcl``, ``flow/run_route.tcl``) read the constraints
+before the wires are estimated, so the register clock pin that the port
+budgets count from is chosen on a layout without wire parasitics. On the
+compact variant this put the reference at 1.111 ns in place of 1.734 ns at
+the slow corner, and the repair on the global routes then timed the port
+paths against budgets that sign-off does not use (measured on 1.2C, not on
+1.0). Sign-off reads the constraints with the extracted parasitics and is
+not affected, and the 1.0 figures above are sign-off's. The released 1.0,
+1.1 and 1.2 layouts are frozen, so their stages stay as they are; the
+compact variant reads its constraints after the estimate (run record
+*Release 1.2C, part 2*).
+
 Release run
 -----------
 
