@@ -80,7 +80,7 @@ COMPACT_CTS_INPUTS = $(COMPACT_SPARES) $(COMPACT_LATE_INPUTS) compact/run_cts.tc
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
 COMPACT_GROUTE_INPUTS = $(COMPACT_CTS) $(COMPACT_LATE_INPUTS) compact/run_global_route.tcl \
 	flow/global_route.tcl
-COMPACT_ROUTE_INPUTS = $(COMPACT_GROUTE) $(COMPACT_LATE_INPUTS) compact/run_route.tcl flow/detail_route.tcl
+COMPACT_ROUTE_INPUTS = $(COMPACT_GROUTE) $(COMPACT_LATE_INPUTS) compact/run_route.tcl compact/detail_route.tcl
 COMPACT_ECO_INPUTS = $(COMPACT_ROUTE) $(COMPACT_LATE_INPUTS) compact/run_eco.tcl flow/eco.tcl
 COMPACT_GDS_INPUTS = $(COMPACT_DEF) flow/settings.tcl flow/merge_gds.py
 COMPACT_EQUIV_INPUTS = $(COMPACT_BUILD)/place/$(TOP).v $(METAL_RTL) tools/equiv.sh tools/tools.mk flow/settings.tcl

@@ -8,6 +8,6 @@ set_wire_estimates
 estimate_parasitics -placement
 read_tree_constraints
 
-source flow/detail_route.tcl
+source compact/detail_route.tcl
 
 save_stage route

@@ -42,6 +42,12 @@ set queue_west_density 25
 # The queue banks, whose address pins the merger read path ends at (compact/merger_hold.tcl)
 set queue_sram_pattern {u_queue.*.u_macro}
 
+# Routing
+# Metal2 and Metal3 over every spare cell, and this far beyond its sides, stay free of other nets'
+# wires, so that a metal fix reaches each spare input there (compact/detail_route.tcl)
+set spare_keepout_layers {Metal2 Metal3}
+set spare_keepout_margin 1.0
+
 # Power grid
 # The TopMetal1 straps keep the pitch and offset of 1.x, so the free gaps between them are again
 # 30.5 um wide beside the 2.4 um clearance
