@@ -342,7 +342,7 @@ $(COMPACT_VIEW_LAYOUT) &: $(COMPACT_BUILD)/stamps/views.hash
 	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(COMPACT_REPORTS)/views_layout.log
 
 .PHONY: compact-layout compact-views compact-check-views compact-checks compact-signoff compact-final-check \
-	compact-antenna-strict compact-check-spares compact-probe-spares compact-pin-table compact-corner-picture
+	compact-antenna-strict compact-check-spares compact-probe-spares compact-pin-table compact-corner-picture compact-merger-stages
 
 compact-views: compact-eco
 	@$(MAKE) --no-print-directory $(COMPACT_VIEW_LIBS) $(COMPACT_VIEW_LAYOUT)
@@ -453,3 +453,11 @@ compact-corner-picture: compact-eco
 		$(OPENROAD) -no_init -no_splash -exit compact/picture.tcl > $(COMPACT_PICTURES)/corner.log 2>&1 \
 		|| { tail -20 $(COMPACT_PICTURES)/corner.log; exit 1; }
 	@grep '^Saved' $(COMPACT_PICTURES)/corner.log
+
+# Merger read path and the hold slack of the port and of the write pointer at every stage from the tree on
+compact-merger-stages: compact-eco
+	@for stage in cts groute route final; do \
+		BUILD_DIR=$(COMPACT_BUILD) MERGER_STAGE=$$stage $(PNR_RUN) compact/merger_stages.tcl \
+			> $(COMPACT_REPORTS)/merger_stages_$$stage.log 2>&1 || { tail -20 $(COMPACT_REPORTS)/merger_stages_$$stage.log; exit 1; }; \
+		grep -E '^(Merger stages [a-z]+: longest|FAIL)' $(COMPACT_REPORTS)/merger_stages_$$stage.log; \
+	done
