@@ -358,8 +358,7 @@ compact-check-views: compact-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(COMPACT_REPORTS)/check_views.log; exit $$status
 
 # The routed variant, checked against the layout of its record run
-# COMPACT_FINAL_SHA is empty until the record run has given one.
-COMPACT_FINAL_SHA ?=
+COMPACT_FINAL_SHA ?= de26713907341c86cddc34708df1cf73f7ec7c15796c26a0f4cd2d7db578f2b8
 
 compact-final-check: compact-eco
 	@echo "== 1.2C layout"

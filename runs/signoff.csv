@@ -14,6 +14,21 @@ vertex_selector,setup_slack_ns,0.369194
 vertex_selector,synth_cells,32591
 vertex_selector,timed_endpoints,35322
 vertex_selector,wire_length_um,2.28677e+06
+vertex_selector_compact,bench_decision_latency,175
+vertex_selector_compact,bench_pair_rate,1000
+vertex_selector_compact,cell_area_um2,755692
+vertex_selector_compact,core_area_um2,2.00647e+06
+vertex_selector_compact,die_area_um2,2.07244e+06
+vertex_selector_compact,excepted_endpoints,22705
+vertex_selector_compact,exceptions,17
+vertex_selector_compact,hold_slack_ns,0.08785
+vertex_selector_compact,max_delays_ns,48.317
+vertex_selector_compact,period_ns,8.317
+vertex_selector_compact,power_mw,38.6859
+vertex_selector_compact,setup_slack_ns,0.171159
+vertex_selector_compact,synth_cells,32786
+vertex_selector_compact,timed_endpoints,35666
+vertex_selector_compact,wire_length_um,2.36427e+06
 vertex_selector_eco,bench_decision_latency,175
 vertex_selector_eco,bench_pair_rate,1000
 vertex_selector_eco,cell_area_um2,754821
