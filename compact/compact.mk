@@ -342,7 +342,7 @@ $(COMPACT_VIEW_LAYOUT) &: $(COMPACT_BUILD)/stamps/views.hash
 	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(COMPACT_REPORTS)/views_layout.log
 
 .PHONY: compact-layout compact-views compact-check-views compact-checks compact-signoff compact-final-check \
-	compact-antenna-strict compact-check-spares compact-probe-spares compact-pin-table compact-corner-picture compact-merger-stages
+	compact-antenna-strict compact-check-spares compact-probe-spares compact-pin-table compact-corner-picture compact-merger-stages compact-spare-table
 
 compact-views: compact-eco
 	@$(MAKE) --no-print-directory $(COMPACT_VIEW_LIBS) $(COMPACT_VIEW_LAYOUT)
@@ -460,3 +460,7 @@ compact-merger-stages: compact-eco
 			> $(COMPACT_REPORTS)/merger_stages_$$stage.log 2>&1 || { tail -20 $(COMPACT_REPORTS)/merger_stages_$$stage.log; exit 1; }; \
 		grep -E '^(Merger stages [a-z]+: longest|FAIL)' $(COMPACT_REPORTS)/merger_stages_$$stage.log; \
 	done
+
+# Spare groups of the routed variant for the integration notes
+compact-spare-table: compact-eco
+	$(PYTHON) scripts/spare_table.py $(COMPACT_DEF) doc/spares_1_2c.rst

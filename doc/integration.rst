@@ -484,11 +484,10 @@ Release 1.2C, the compact variant
 ---------------------------------
 
 Release 1.2C is the 1.2 function hardened again as a smaller macro for a
-smaller slot: a new layout from synthesis at 65% starting utilization, in
-place of 53%. It is in progress: its floorplan, placement and global routing
-are built and judged (run record *Release 1.2C, part 1*), and its routing,
-sign-off and hand-off views are not yet made. The figures below are of that
-first part and may change in the second.
+smaller slot: a new layout from synthesis at 65% starting utilization in
+place of 53%, signed off on its own (run record *Release 1.2C, part 2*).
+Everything that this page says of 1.2 holds for 1.2C unless this section
+says otherwise.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -504,12 +503,13 @@ Outline and pins
 ~~~~~~~~~~~~~~~~
 
 ==========================================  ===============================
-Item                                        1.2C (part 1)
+Item                                        1.2C
 ==========================================  ===============================
 Die                                         1813.44 x 1142.82 um,
                                             2,072,435.5 um2
 Core, 3736 sites by 296 rows                1793.28 x 1118.88 um
 Starting utilization, flops at scan area    65.00%
+Utilization with the tree and repair        69.9%
 Against 1.x                                 17.8% less die area
 ==========================================  ===============================
 
@@ -529,25 +529,69 @@ East   83          y 145.95 to 214.83
 South  104         x 812.40 to 960.72
 =====  ==========  ===========================
 
-The chip's floorplan must therefore move the neighbours' pins to the new
-places; their order stays. The chip's TopMetal2 straps are again assumed
-100 um apart for each net, and the feed points are written for the new
-outline (264 for VDD and 264 for VSS, in the variant's sign-off
-configuration).
+*Vertex selector 1.2C pin coordinates* lists every pin with its layer and
+the centre of its shape, in its order along the edge.
+
+Power
+~~~~~
+
+The grid is that of 1.x on the new outline: 24 ``VDD`` and 24 ``VSS``
+TopMetal1 straps, 2.2 um wide and 75 um apart (``VDD`` at x = 67.58 + 75k
+um, ``VSS`` 37.5 um from them). With your TopMetal2 straps again 100 um
+apart for each net, the block has 264 ``VDD`` and 264 ``VSS`` feed points,
+which ``make compact-feed-points`` writes into the variant's sign-off
+configuration. At those points and the workload's power the block drops
+1.66 mV (0.14%) on ``VDD`` and 3.27 mV (0.27%) on ``VSS``. The
+sustained-frame workload gives 38.7 mW at the typical corner: 12.5 mW in the
+SRAMs, 13.9 mW in the registers, 6.8 mW in the logic and 5.6 mW in the clock
+trees.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+Balance your tree to these insertion delays of 1.2C, from ``make
+compact-checks`` (``scripts/clock_latency.tcl``, one corner a session):
+
+==============  ======  ===========================  =========  ===========================
+Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
+==============  ======  ===========================  =========  ===========================
+``core_clk``    slow    1.349 / 1.536 / 1.865        0.517      1.337 / 1.496 / 1.705
+``core_clk``    fast    0.569 / 0.646 / 0.777        0.208      0.564 / 0.624 / 0.714
+``fabric_clk``  slow    1.389 / 1.416 / 1.444        0.055      none
+``fabric_clk``  fast    0.578 / 0.599 / 0.612        0.034      none
+==============  ======  ===========================  =========  ===========================
+
+Sign-off reads a mean of 1.512 ns for ``core_clk`` at the slow corner, from
+which the port budgets count. The budgets are those of 1.2. The merger's
+read request reaches the queue SRAMs' address pins at most 2.68 ns after
+the merger's 5.41 ns at the slow corner, within the 2.9 ns left.
 
 Spares
 ~~~~~~
 
 1.2C has 59 spare groups of the 1.1 mix (590 spare cells, 1.78% of the
 logic cells) and 236 tie cells, placed anew for the new layout, so the
-spare names and places of 1.1 and 1.2 do not carry over. A metal fix of
-1.2C is a change of the 1.2C layout.
+spare names and places of 1.1 and 1.2 do not carry over. *Vertex selector
+1.2C spare groups* gives each group's place. Every spare input can be
+reached on Metal1 to Metal3 without moving another net's wire, and every
+tie net is a tree, so a metal fix of 1.2C changes Metal1 to Metal3 and
+their vias only, where the fix's own wires fit.
 
-What is not yet given
-~~~~~~~~~~~~~~~~~~~~~
+Taking 1.2C in place of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing views, insertion delay and skew, the abstract, power, IR drop and the
-GDS of 1.2C come with its second part. The merger read path into the queue
-SRAMs is estimated at 3.03 ns inside the block after global routing, against
-the 2.9 ns share, and is to be brought back within the share before
-release.
+The chip must take again:
+
+- the outline and the pin positions (the pin order is unchanged), so the
+  neighbours' pins move to the new places and the block's slot shrinks;
+- its TopMetal2 feed straps over the new TopMetal1 straps;
+- the views of 1.2C (``make compact-layout`` writes them into
+  ``build/compact/final/`` and ``build/compact/views/``, with the same file
+  names as 1.2), because the netlist, parasitics, insertion delays and
+  timing arcs are new;
+- any fix that names a spare cell, which must be planned on the 1.2C spare
+  groups.
+
+Software, the register map, the budgets and the scan chains' ports and
+clocks stay as in 1.2. The chains hold 840 or 839 flops on ``core_clk``
+(chains 0 to 6) and 524 on ``fabric_clk`` (chain 7).
