@@ -12,7 +12,8 @@ to R7-3 from a review of the plan of release 1.2, which adds the read-only
 ``ID`` register from the 1.1 spare cells by a change of the metal layers
 alone. Cases R8-1 to R8-3 come from reading release 1.2, and R9-1 to R9-4
 from a review of the plan of release 1.2C, the compact variant, which hardens
-the 1.2 function as a new layout at 65% starting utilization. Each row gives
+the 1.2 function as a new layout at 65% starting utilization. Cases R10-1 to
+R10-4 come from reading the first part of 1.2C. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The results of
 those runs are in the README and in ``runs/``.
@@ -185,12 +186,12 @@ those runs are in the README and in ``runs/``.
      - The 1.2 change rerouted the tie nets of spare groups 21, 32 and 51 and shifted two ``core_clk`` branches, with no cause in the run record; every changed wire of a metal fix costs review and risk.
      - moderate
      - The 1.2 run record gives the cause of each of the eight nets: four Metal2 neighbours over or beside the newly connected spare pins of groups 1 and 8, and three tie nets whose 1.1 wires closed a ring through the ``mux2`` A0 pin and were routed again as trees; ``net8471`` is left without a cause. The released 1.2 layout stays as it is. The variant's ties are row-local, and a ring check of its tie nets belongs to part 2.
-     - 1.2 run record (section on the nets changed beyond the connections); ring check on the routed 1.2C layout: part 2, not run
+     - 1.2 run record (section on the nets changed beyond the connections); ``compact-check-spares`` on the routed 1.2C layout (236 tie nets, each a tree) and ``compact-probe-spares`` (the rings of groups 21, 32 and 51 in 1.1 are flagged), 1.2C part 2 run record
    * - R8-2
      - The 1.2 fix cost seven masks because 1.1 Metal2 wires run over spare inputs that the ties reached on Metal1, so the router needed Via3 and Metal4.
      - serious
-     - The variant's spares are tied within their own rows. A keep-out that took half the Metal2 and Metal3 capacity over each group at global routing was tried and dropped, because it acts on global routing only and caused overflow at three of four placer seeds.
-     - Pin-access probe of every spare input on Metal1 to Metal3 with the routed wires held: part 2, not run
+     - The variant's spares are tied within their own rows. A keep-out that took half the Metal2 and Metal3 capacity over each group at global routing was tried and dropped, because it acts on global routing only and caused overflow at three of four placer seeds. The variant's route stage keeps Metal2 and Metal3 over every spare cell free of other nets and routes the tie nets after them.
+     - ``compact-check-spares`` (1357 of 1357 spare inputs reach 5 um on Metal2 and Metal3 clear of other nets; 39 were shut in before the route stage's keep-outs), ``compact-probe-spares`` (groups 1 and 8 of 1.1 are flagged), 1.2C part 2 run record
    * - R8-3
      - ``make metal`` checked the 1.0 and 1.1 final DEFs against their records but not the 1.2 final DEF.
      - moderate
@@ -200,19 +201,39 @@ those runs are in the README and in ``runs/``.
      - The product stage's registers no longer fit one column clear of the TopMetal1 straps, and the strap check tested only a stage's first column.
      - serious
      - The variant's column script counts every column, the extra ones too, in the column pitch and moves each to the nearest place 2.4 um clear of a strap; the floorplan check's ``lane_columns`` item tests every lane register against every strap. Stage 4 has 148 bits here and takes two columns.
-     - ``compact-check-floorplan`` (``lane_columns``, 10 columns, 0 registers too close), ``compact-probe-checks`` (a stage 4 register under a strap fails), global route at four seeds without overflow (1.2C part 1); bit-slice sites after routing: part 2
+     - ``compact-check-floorplan`` (``lane_columns``, 10 columns, 0 registers too close), ``compact-probe-checks`` (a stage 4 register under a strap fails), global route at four seeds without overflow (1.2C part 1); ``check_bitslice.tcl`` after routing and closure, 904 of 904 within 5 um (1.2C part 2)
    * - R9-2
      - Nothing kept the pin order: a fresh synthesis and shorter edge regions would give another order unseen.
      - serious
      - ``compact/pins.tcl`` reads each edge's order from the checked 1.2 final DEF and places the pins in that order; the variant's configuration has a ``[frozen]`` table with the 1.2 final DEF as start that keeps ports and pin order, and the floorplan check compares the order too.
-     - ``compact-check-floorplan`` (``pin_order_*``), ``compact-probe-checks`` (swapped pins and a missing reference fail), frozen check on the placed variant (ports and pin order, 0 changes); the frozen check of the 1.2C sign-off run: part 2
+     - ``compact-check-floorplan`` (``pin_order_*``), ``compact-probe-checks`` (swapped pins and a missing reference fail), frozen check on the placed variant (ports and pin order, 0 changes); the frozen check of the 1.2C record and release runs (ports and pin order, PASS)
    * - R9-3
      - The die bound would be locked before the outline exists, from an estimate with less margin than the repository's own measures differ by.
      - serious
      - The variant's locked limits have no die-area goal yet. The floorplan check reports the starting utilization (65.00%, core 2,006,465 um2, die 2,072,435.5 um2); the goal is to be the built die plus 1 um2.
-     - ``compact-check-floorplan`` (``utilization``), ``compact-probe-checks`` (a 60% target fails); the die-area goal in the 1.2C release run: part 2
+     - ``compact-check-floorplan`` (``utilization``), ``compact-probe-checks`` (a 60% target fails); the die-area goal in the 1.2C record and release runs (2,072,435.5 um2 against at most 2,072,437, PASS)
    * - R9-4
      - The variant's settings and spares would reach into the released builds, whose stages source ``flow/settings.tcl`` and whose only spare code is ``eco/spares.tcl``, and spares placed before the scan swap would stop the stitcher.
      - serious
      - The variant has its own settings, stages, spare stage, make include and build folder, run only by its own targets; spares go in after scan stitching, outside the 65%; every input of 1.0, 1.1 and 1.2 stays byte-identical.
-     - 1.2C part 1 run record (difference against 6817782, three DEFs rebuilt to their sha256 in the same build); the release run: part 2
+     - 1.2C part 1 run record (difference against 6817782, three DEFs rebuilt to their sha256 in the same build); the release run of 1.0, 1.1, 1.2 and 1.2C (1.2C part 2 run record)
+   * - R10-1
+     - The merger read path took 3.031 ns inside the block at global route against the 2.907 ns share, because hold repair put the queue registers' delay on the stretch after the address select that the port shares, and made buffers there into delay cells.
+     - serious
+     - ``compact/merger_hold.tcl`` orders every hold repair of the variant: the port's own hold delay goes at each address pin, sized to that pin's lack, each register path's delay on its own branch before the select, and the repair's cells and resizings on the shared nets are taken back. No timing exception was added.
+     - ``compact-merger-stages`` (2.431, 2.745, 2.894 and 2.682 ns at tree, global route, route and final), ``merger_path.tcl`` on the final layout (PASS, 2.682 ns), 1.2C part 2 run record
+   * - R10-2
+     - The global route and route stages read the constraints before the wires were estimated, so their repair counted the port budgets from a register chosen without wires (1.111 ns in place of 1.734 ns at slow).
+     - serious
+     - The variant's tree, global route, route and closure stages estimate or extract the wires before they read the constraints. The 1.x stages stay as released, and the 1.0 run record names the weakness. With the right order the east end of the queue channel no longer overflows; seeds 3 and 4 overflow by one track at the north-west corner of bank 1, which two tries did not cure (open).
+     - ``compact-route-margin`` (0, 0, 1 and 1 tracks), ``compact-route-seeds`` (every seed routes in detail with 0 violations), 1.0 and 1.2C part 2 run records
+   * - R10-3
+     - The documents gave the die as 2,072,429 um2, which is not the product of its sides.
+     - minor
+     - The README, the integration notes, this review and the part 1 record give 2,072,435.5 um2, the sign-off command's ``die_area_um2``.
+     - 1.2C record run (``die_area_um2`` = 2,072,435.5)
+   * - R10-4
+     - The lower layers carry about a third more than in 1.0, and the seeds were judged at global route only.
+     - moderate
+     - All four seeds were taken through detailed routing and closure, with the router's violations after each iteration recorded. Each ends with 0 routing and 0 antenna violations and within the merger share.
+     - ``compact-route-seeds``, 1.2C part 2 run record

@@ -304,6 +304,39 @@ layouts) and stopped there with an invalid method, which was fixed; a probe
 that adds a TopMetal2 wire to a copy of the routed variant makes it fail.
 The stricter antenna deck found no marker on the 1.2C GDS.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit c5b5468,
+with an empty build folder, took 74 minutes (01:10 to 02:24) beside a CI run
+and a check run. It built 1.0 from synthesis to GDS, the 1.1 and 1.2 changes
+on it and the 1.2C layout from its own synthesis, each to the recorded DEF,
+and signed off all four with the release bars::
+
+    SIGNOFF PASS vertex_selector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS build/vertex_selector/final/vertex_selector.def is the 1.0 layout (sha256 5a615b59...)
+    SIGNOFF PASS vertex_selector_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS build/eco/vertex_selector/final/vertex_selector.def is the 1.1 layout (sha256 0d968513...)
+    SIGNOFF PASS vertex_selector_metal: 31 passed; not applicable: rebuilt, levels, faults
+    PASS build/metal/vertex_selector/final/vertex_selector.def is the 1.2 layout (sha256 4d72f9e3...)
+    PASS build/compact/final/vertex_selector.def is the 1.2C layout (sha256 de267139...)
+    PASS  frozen       2 of 2 items passed, 171 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vertex_selector_compact: 31 passed; not applicable: rebuilt, levels, faults
+    PASS views agree with the integration notes and the sign-off run
+    PASS scan shift: 8 chains, 7232 bits checked
+    PASS bitslice: 904 lane registers within 5.0 um of their sites
+    PASS merger_budget: longest delay in the block 2.682 ns, share 2.907 ns at the slow corner
+    PASS spare_access: 1357 tied spare input pins in 59 groups reach 5.0 um on Metal2 and Metal3 clear of other nets, ...
+    PASS tie_trees: 236 tie nets, each a connected tree
+    PASS the check flags groups 1 and 8 and the tie rings of groups 21, 32 and 51 in the 1.1 layout
+    PASS markers: 0 in build/compact/antenna/antenna.lyrdb over 31 rules
+
+The view checks of 1.0, 1.1 and 1.2 passed with the corrected view check
+too. As in 1.x, the release run leaves out the kit's extra DRC rules, which
+the record run ran.
+
 CI
 --
 

@@ -33,6 +33,10 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-release-1-2``       2289fe5  1.0-1.2 PASS, --release       +0.365 (s/o)    0    +0.042 (s/o)      0           0               1400827
 ``2026-12-23-compact-part-1``    75613c4  1.2C global route, 4 seeds    +0.39 to +0.61  0    +0.037 to +0.073  0,38,4,1    --              1395498 to 1398158
 ``2026-12-23-compact-part-1``    32f6784  1.2C global route, 4 seeds    +0.37 to +0.56  0    +0.047 to +0.062  0, 0, 0, 0  --              1398470 to 1406657
+``2026-12-23-compact-part-2``    62aaa0e  1.2C global route, 4 seeds    +0.31 to +0.52  0    +0.031 to +0.037  0, 0, 1, 1  --              1398777 to 1406880
+``2026-12-23-compact-part-2``    62aaa0e  1.2C closure, 4 seeds         +0.02 to +0.11  0    +0.014 to +0.048  --          0, 0, 0, 0      1399450 to 1407203
+``2026-12-23-compact-part-2``    62aaa0e  1.2C SIGNOFF PASS, --record   +0.171 (s/o)    0    +0.088 (s/o)      0           0               1401698
+``2026-12-23-compact-part-2``    c5b5468  1.0-1.2C PASS, --release      +0.171 (s/o)    0    +0.088 (s/o)      0           0               1401698
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,

@@ -29,12 +29,15 @@ then 1.1, then 1.2.
 | 1.0 | 7699881 | b004b66, SIGNOFF PASS (`runs/2026-12-23-release-1-0.rst`) | 7699881, SIGNOFF PASS | The block |
 | 1.1 | b398605 | 6294f16 (figures in b99c41b), SIGNOFF PASS (`runs/2026-12-23-release-1-1.rst`) | b398605, SIGNOFF PASS for 1.0 and 1.1 | `E_MIN` and spare cells, as a change on the 1.0 layout |
 | 1.2 | 2289fe5 | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | 2289fe5, SIGNOFF PASS for 1.0, 1.1 and 1.2 | `ID` register from the spares, a metal-only change of the 1.1 layout |
+| 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
 
-Release 1.2C, in progress, hardens the 1.2 function again as a smaller
-macro at 65% starting utilization (die 1813.44 x 1142.82 um, 17.8% less
-area), a new layout from synthesis of the 1.2 sources with its own settings,
-stages and make include in `compact/` and its build folder `build/compact`
-(see "Release 1.2C" below).
+Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
+starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
+layout from synthesis of the 1.2 sources with its own settings, stages and
+make include in `compact/` and its build folder `build/compact` (see
+"Release 1.2C" below). `make signoff` signs off 1.0, 1.1, 1.2 and then 1.2C.
+
+![Release 1.2C, routed](runs/compact_part_2_small.png)
 
 The repository carries no tags, so the table names each release by its
 commit.
@@ -48,31 +51,33 @@ figure. "Release 1.0" is the record `2026-12-23-release-1-0` (record run at
 b004b66, release run at 7699881), "release 1.1" the record
 `2026-12-23-release-1-1` (record run at 6294f16), and "release 1.2" the
 record `2026-12-23-release-1-2` (record run at d22ef10). Figures that a
-release did not measure again name the run that did.
+release did not measure again name the run that did. The 1.2C column is
+from the record `2026-12-23-compact-part-2` (record run on the working build
+of 62aaa0e), whose table compares it with 1.2 figure by figure.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | Run, commit of 1.2 |
-|---|---|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | release 1.2, d22ef10 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | release 1.2, d22ef10 |
-| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | release 1.2, d22ef10 |
-| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | release 1.2, d22ef10 |
-| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
-| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | release 1.2, d22ef10 |
-| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | release 1.2, metal-lane-latency and eco-lane-latency |
-| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | release 1.2, d22ef10 |
-| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | release 1.2, d22ef10 |
-| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | release 1.2, d22ef10 |
-| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | release 1.2, d22ef10 |
-| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | release 1.0, b004b66 |
-| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | release 1.2, d22ef10 |
-| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | release 1.2, d22ef10 |
-| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
-| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | release 1.2, d22ef10 |
-| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | release 1.2, d22ef10 |
-| Antennas, sign-off check | no violation | none | none | none | release 1.2, d22ef10 |
-| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | release 1.2, metal- and eco-antenna-strict |
-| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
-| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | release 1.2, d22ef10 |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | Run, commit of 1.2 |
+|---|---|---|---|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | release 1.2, d22ef10 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | release 1.2, d22ef10 |
+| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | release 1.2, d22ef10 |
+| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | release 1.2, d22ef10 |
+| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
+| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
+| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | release 1.2, metal-lane-latency and eco-lane-latency |
+| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | release 1.2, d22ef10 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | release 1.2, d22ef10 |
+| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | release 1.2, d22ef10 |
+| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | release 1.2, d22ef10 |
+| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | release 1.0, b004b66 |
+| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | release 1.2, d22ef10 |
+| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | release 1.2, d22ef10 |
+| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
+| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | release 1.2, d22ef10 |
+| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | release 1.2, d22ef10 |
+| Antennas, sign-off check | no violation | none | none | none | none | release 1.2, d22ef10 |
+| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | release 1.2, metal- and eco-antenna-strict |
+| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
+| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | release 1.2, d22ef10 |
 
 The starting utilization is 53.1% as the floorplan builds it, after the scan
 swap: the outline was set at 53% for the settings' 328 rows, and the floorplan
@@ -89,44 +94,57 @@ design. `make lane-latency` runs it in CI.
 
 The block is one level, so no flat timing across a hierarchy is needed.
 
-## Release 1.2C (in progress)
+## Release 1.2C
 
-Part 1, floorplan through global routing, is closed as of commit dd6c7d0
-(run record `runs/2026-12-23-compact-part-1.rst`, figures from that commit's
-working build):
+Release 1.2C is signed off with `signoff/vertex_selector_compact.toml`,
+which includes the variant's locked limits (with the die-area goal of the
+built outline) and its feed points, and compares ports and pin order with
+the 1.2 final DEF. Part 1 (floorplan through global routing, run record
+`runs/2026-12-23-compact-part-1.rst`) is closed as of dd6c7d0, part 2
+(routing, closure, sign-off, views and release, run record
+`runs/2026-12-23-compact-part-2.rst`) as of c5b5468.
 
-- Structure: `compact/settings.tcl` states what differs from
-  `flow/settings.tcl`; every input of the 1.0, 1.1 and 1.2 builds is
-  byte-identical to commit 6817782, and the three layouts rebuild to their
-  records' sha256. `make metal-final` checks the 1.2 final DEF against its
-  record before the variant reads its pin order from it.
-- Outline at 65.00% (floorplan check), core 1793.28 x 1118.88 um (2,006,465
-  um2), die 1813.44 x 1142.82 um (2,072,435.5 um2), 296 rows of 3736 sites.
-- Floorplan check (`make compact-check-floorplan`): all items pass,
-  including the starting utilization, every lane column clear of the
-  TopMetal1 straps (10 columns, stage 4 in two), each edge's pins in the 1.2
-  order, the scan chains and the spares outside them. Its new items each
-  failed on a bad input (`make compact-probe-checks`).
-- Global routing without overflow at placer seeds 1 to 4
-  (`make compact-route-margin`), from 0, 38, 4 and 1 tracks before the
-  floorplan and spare fixes of the run record.
-- Placed setup at slow +0.722 ns (spares stage, ideal clocks), +0.039 ns
-  after the clock tree, +0.031 ns at global route with placement parasitics
-  (`make compact-placed-timing`), worst paths listed by class.
-- Equivalence of the placed netlist to the 1.2 RTL, and the sign-off
-  command's early check on the placed variant (lock, constrained,
-  exceptions, sdc: PASS; SIGNOFF PARTIAL as an early run is) and its frozen
-  check of ports and pin order against the 1.2 final DEF (0 changes).
-- CI takes the variant through global routing (`compact-ci` in `make ci`).
+The record run (working build at 62aaa0e, figures committed in c506faa)
+ended in **SIGNOFF PASS** (30 passed). The release run, `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of c5b5468 with an empty build
+folder, ended in **SIGNOFF PASS** for 1.0 (30 passed), 1.1, 1.2 and 1.2C (31
+passed each, record 17 of 17 within bars), rebuilt all four layouts to their
+records and passed every project check; its lines are in the run record. The final DEF has
+sha256 de267139..., which `make compact` checks.
 
-Open, for part 2: detailed routing, the sign-off run of
-`signoff/vertex_selector_compact.toml`, the die-area goal in the locked
-limits, the release run, the hand-off views, and the pin-access probe and
-tie-ring check of the spares. The merger read path is estimated at 3.031 ns
-inside the block at global route against the 2.907 ns share (2.090 ns at
-placement, before the hold delay cells of the tree stage), so it must be
-fixed before release; the run record gives the cause. No figure of 1.2C is
-signed off.
+Closed in part 2:
+
+- The merger read path takes 2.682 ns inside the block against the 2.907 ns
+  share (3.031 ns at global route in part 1). Each hold repair of the
+  variant puts the port's own hold delay at the address pins and the queue
+  registers' on their own branches, off the stretch that the port shares
+  (`compact/merger_hold.tcl`).
+- The variant's stages read the constraints after the wires are estimated
+  or extracted; the 1.x stages stay as released, and the 1.0 run record
+  names the weakness.
+- Every spare input can be reached on Metal1 to Metal3 without moving
+  another net's wire, and every tie net is a tree (`make
+  compact-check-spares`); the same check flags groups 1 and 8 and the tie
+  rings of groups 21, 32 and 51 on the routed 1.1 layout (`make
+  compact-probe-spares`).
+- All four placer seeds route in detail with 0 violations and within the
+  merger share (`make compact-route-seeds`).
+- The project's checks on 1.2C: scan shift through all eight chains, reset
+  X-propagation, the floorplan check on the routed layout (starting
+  utilization 65.00%, lane columns, pin order), bit-slice sites (904 of 904),
+  merger path, clock latency, the stricter antenna deck, and the view check,
+  which proves the netlist view equal to the 1.2 RTL.
+
+Open:
+
+- Global routing overflows by one track at placer seeds 3 and 4, at the
+  north-west corner of queue bank 1; two fixes were tried and dropped (run
+  record). Both seeds route in detail with no violation.
+- `core_clk` skew is 0.500 ns (1.0: 0.242 ns), because the tree builder
+  clusters registers across queue bank 1, whose wires must go round it. No
+  limit binds skew, and setup and hold pass.
+- As in 1.x: metal density, the SRAMs' insides and the scan capture cycle
+  are not checked.
 
 ## Release 1.2
 
@@ -254,7 +272,7 @@ tool runs each step.
 | `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`) |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`) and 1.2 (`make metal`) |
+| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`) and 1.2C (`make compact`) |
 | `make eco` | The 1.1 change: patched sources, synthesis, netlist difference, layout change, GDS, picture, sign-off, view check and the project's checks on 1.1 |
 | `make metal` | The 1.2 change: sources with both patches, synthesis, the check of the 1.1 start, connections and wire cuts, routing, GDS, picture, sign-off, view check, the project's checks on 1.2 and the frozen table's check |
 | `make eco-antenna-strict`, `make metal-antenna-strict`, `make eco-lane-latency`, `make metal-lane-latency` | The stricter antenna deck and the lane latency checker on 1.1 and 1.2 |
@@ -265,6 +283,10 @@ tool runs each step.
 | `make compact-route-margin` | The variant's global routing from placer seeds 1 to 4, each in `build/compact/seeds/` |
 | `make compact-pictures` | The variant's floorplan and placement pictures and its congestion map |
 | `make compact-feed-points`, `make check-compact-feed-points` | The variant's feed points, written from its settings, and their check |
+| `make compact` | The compact variant 1.2C: the layout and its check against the record, GDS, picture, views, sign-off, view check and the project's checks on 1.2C |
+| `make compact-route-seeds` | The variant's detailed routing and closure from placer seeds 1 to 4, with the router's violations after each iteration |
+| `make compact-checks`, `make compact-check-spares`, `make compact-probe-spares`, `make compact-merger-stages` | The project's checks on the routed variant, the spare access and tie check and its probe on 1.1, and the merger path at every stage |
+| `make compact-pin-table`, `make compact-spare-table`, `make compact-corner-picture` | The generated pin and spare documents of 1.2C and the close picture of the queue corner |
 | `make metal-final` | The 1.1 and 1.2 layouts, and the check of the 1.2 final DEF against its record |
 | `make antenna-strict` | The kit's antenna deck in a stricter copy, on the final GDS |
 | `make feed-points` | The feed points of the IR analysis, written from the floorplan settings |
@@ -287,7 +309,7 @@ integration notes.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
 | `eco/` | The 1.1 change (the patch, the netlist difference, the layout script, the spare groups) and the 1.2 change (the patch, the connections, the wire cuts, the routing script, the frozen-table generator), with their make rules |
-| `compact/` | The compact variant 1.2C: settings, stage scripts, pins in the 1.2 order, lane columns, the density strip round queue bank 1, spares, placed timing, pictures and the congestion map, and its make rules |
+| `compact/` | The compact variant 1.2C: settings, stage scripts, pins in the 1.2 order, lane columns, the density strip round queue bank 1, spares, the merger hold step, the spare keep-outs of the route stage, placed timing, pictures and the congestion map, and its make rules |
 | `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2 and 1.2C, locked limits, the generated feed points and frozen tables |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
