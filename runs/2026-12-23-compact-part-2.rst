@@ -341,7 +341,9 @@ CI
 --
 
 ``make ci`` keeps its part 1 scope for the variant (through global routing
-with its checks). ``.ci/run`` on a clean clone of c5b5468 passed in 1025 s.
+with its checks). ``.ci/run`` on a clean clone of c5b5468 passed in 1025 s, beside the
+release run, and on a clean clone of 8665a4a, which adds the documents, in
+761 s.
 
 Not checked, and open
 ---------------------
