@@ -373,4 +373,5 @@ ifeq ($(BUILD_DIR),build/$(TOP))
 include eco/eco.mk
 include eco/metal.mk
 include compact/compact.mk
+include lowpower/lowpower.mk
 endif
