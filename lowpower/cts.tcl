@@ -50,9 +50,11 @@ if {$lp_move_gates} {
 # Build both trees with full leaves
 # No bound on skew is given: with one, the builder balances the SRAM clock pins with the registers
 # and takes a tenth more buffers, and without one it clocks the SRAMs early for their read paths.
+# The upper clock nets get no wide spacing rule, which took two tracks a net at the north-west corner
+# of queue bank 1, where global routing overflowed by one track at some placer seeds.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
 detailed_placement
 check_placement
 connect_supplies
@@ -115,3 +117,4 @@ foreach net [$block getNets] {
     }
 }
 puts "Clock tree: [llength $wide_nets] clock nets with a fanout over $cts_cluster_size[expr {[llength $wide_nets] ? ": [lrange $wide_nets 0 4]" : ""}]"
+

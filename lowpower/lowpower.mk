@@ -45,6 +45,9 @@ LOWPOWER_SPEF      = $(foreach corner,$(CORNERS),$(LOWPOWER_FINAL)/$(TOP).$(corn
 LOWPOWER_GDS       = $(LOWPOWER_FINAL)/$(TOP).gds
 LOWPOWER_PICTURE   = $(LOWPOWER_FINAL)/$(TOP).png
 LOWPOWER_EQUIV     = $(LOWPOWER_REPORTS)/equiv.log
+# Layout whose pin order the floorplan takes; the seed runs take a copy of it, made after the check, so
+# that they do not visit the rules of the released builds side by side
+LOWPOWER_PIN_DEF  ?= $(METAL_DEF)
 
 .PHONY: lowpower-synth lowpower-floorplan lowpower-place lowpower-spares lowpower-cts lowpower-groute lowpower-route \
 	lowpower-eco lowpower-gds lowpower-equiv
@@ -61,25 +64,25 @@ define lowpower_stage
 	@echo "== lowpower $(1)"
 	@mkdir -p $(LOWPOWER_REPORTS)
 	@start=$$(date +%s); \
-	BUILD_DIR=$(LOWPOWER_BUILD) PIN_ORDER_DEF=$(METAL_DEF) $(PNR_RUN) $(2) > $(LOWPOWER_REPORTS)/$(1).log 2>&1 \
+	BUILD_DIR=$(LOWPOWER_BUILD) PIN_ORDER_DEF=$(LOWPOWER_PIN_DEF) $(PNR_RUN) $(2) > $(LOWPOWER_REPORTS)/$(1).log 2>&1 \
 		|| { tail -30 $(LOWPOWER_REPORTS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOWPOWER_REPORTS)/$(1).time
-	@grep -E '^(Floorplan|Pins|Bit slice|Scan|Placement|Repair|Checks|Spares|Clock tree|Antenna|Global route|Timing|Saved|Routing|ECO|Merger hold: [0-9]+ delay)' \
+	@grep -E '^(Floorplan|Pins|Bit slice|Scan|Placement|Repair|Checks|Spares|Clock tree|Port buffers|Antenna|Global route|Timing|Saved|Routing|ECO|Merger hold: [0-9]+ delay)' \
 		$(LOWPOWER_REPORTS)/$(1).log || true
 	@cat $(LOWPOWER_REPORTS)/$(1).time
 endef
 
-LOWPOWER_FLOORPLAN_INPUTS = $(LOWPOWER_SYNTH) $(METAL_DEF) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) \
+LOWPOWER_FLOORPLAN_INPUTS = $(LOWPOWER_SYNTH) $(LOWPOWER_PIN_DEF) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) \
 	compact/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl compact/corner_strip.tcl compact/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
 	flow/stages.tcl
 LOWPOWER_PLACE_INPUTS = $(LOWPOWER_FLOORPLAN) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) compact/run_place.tcl \
 	compact/bitslice.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/checks.tcl flow/stages.tcl \
 	$(wildcard $(PNR_HOOKS)/global_place.tcl)
 LOWPOWER_SPARES_INPUTS = $(LOWPOWER_PLACE) $(COMPACT_SETTINGS) compact/run_spares.tcl compact/spares.tcl flow/stages.tcl
-LOWPOWER_LATE_INPUTS = constraints/$(TOP).func.sdc $(LOWPOWER_SETTINGS) flow/stages.tcl compact/merger_hold.tcl
+LOWPOWER_LATE_INPUTS = constraints/$(TOP).func.sdc $(LOWPOWER_SETTINGS) flow/stages.tcl compact/merger_hold.tcl lowpower/port_buffers.tcl
 LOWPOWER_CTS_INPUTS = $(LOWPOWER_SPARES) $(LOWPOWER_LATE_INPUTS) lowpower/run_cts.tcl lowpower/cts.tcl flow/cts_repair.tcl \
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
-LOWPOWER_GROUTE_INPUTS = $(LOWPOWER_CTS) $(LOWPOWER_LATE_INPUTS) compact/run_global_route.tcl flow/global_route.tcl
+LOWPOWER_GROUTE_INPUTS = $(LOWPOWER_CTS) $(LOWPOWER_LATE_INPUTS) lowpower/run_global_route.tcl flow/global_route.tcl
 LOWPOWER_ROUTE_INPUTS = $(LOWPOWER_GROUTE) $(LOWPOWER_LATE_INPUTS) compact/run_route.tcl compact/detail_route.tcl
 LOWPOWER_ECO_INPUTS = $(LOWPOWER_ROUTE) $(LOWPOWER_LATE_INPUTS) lowpower/run_eco.tcl flow/eco.tcl
 LOWPOWER_GDS_INPUTS = $(LOWPOWER_DEF) flow/settings.tcl flow/merge_gds.py
@@ -112,7 +115,7 @@ $(LOWPOWER_CTS): $(LOWPOWER_BUILD)/stamps/cts.hash
 	$(call lowpower_stage,cts,lowpower/run_cts.tcl)
 
 $(LOWPOWER_GROUTE): $(LOWPOWER_BUILD)/stamps/groute.hash
-	$(call lowpower_stage,global_route,compact/run_global_route.tcl)
+	$(call lowpower_stage,global_route,lowpower/run_global_route.tcl)
 
 $(LOWPOWER_ROUTE): $(LOWPOWER_BUILD)/stamps/route.hash
 	$(call lowpower_stage,route,compact/run_route.tcl)
@@ -169,4 +172,199 @@ $(LOWPOWER_EQUIV): $(LOWPOWER_BUILD)/stamps/equiv.hash
 lowpower-equiv: lowpower-place
 	@$(MAKE) --no-print-directory $(LOWPOWER_EQUIV)
 
--include tests/lowpower/lowpower_tests.mk
+# Global routing of four placements of 1.2L, each from its own placer seed in a folder of its own, as
+# for 1.2C. Run them side by side, for example make -j 4 lowpower-route-margin THREADS=4.
+LOWPOWER_SEEDS     = $(LOWPOWER_BUILD)/seeds
+LOWPOWER_SEED_LIST ?= 1 2 3 4
+
+.PHONY: lowpower-route-margin
+
+lowpower-route-margin: lowpower-floorplan
+	@mkdir -p $(LOWPOWER_SEEDS)
+	@cp $(METAL_DEF) $(LOWPOWER_SEEDS)/pin_reference.def
+	@$(MAKE) --no-print-directory $(addprefix lowpower-route-margin-,$(LOWPOWER_SEED_LIST))
+	@echo "== lowpower global routing by seed"
+	@failed=0; \
+	for seed in $(LOWPOWER_SEED_LIST); do \
+		log=$(LOWPOWER_SEEDS)/$$seed/reports/global_route.log; \
+		if [ ! -f $$log ]; then echo "FAIL seed $$seed: stopped before global routing, see $(LOWPOWER_SEEDS)/$$seed.log"; \
+			failed=1; continue; fi; \
+		overflow=$$(grep -hoE 'overflow of [0-9]+ tracks' $$log | tail -1); \
+		timing=$$(grep -h '^Timing global_route_repair' $$log | sed 's/^Timing global_route_repair: //'); \
+		verdict=PASS; \
+		if [ "$$(cat $(LOWPOWER_SEEDS)/$$seed.status)" != 0 ] || [ ! -f $(LOWPOWER_SEEDS)/$$seed/groute/$(TOP).odb ]; then \
+			verdict=FAIL; failed=1; fi; \
+		echo "$$verdict seed $$seed: $${overflow:-no overflow figure}, $${timing:-no timing}"; \
+	done; \
+	exit $$failed
+
+lowpower-route-margin-%:
+	@mkdir -p $(LOWPOWER_SEEDS)/$*
+	@rm -rf $(LOWPOWER_SEEDS)/$*/synth $(LOWPOWER_SEEDS)/$*/groute $(LOWPOWER_SEEDS)/$*/reports/global_route.log
+	@cp -r $(LOWPOWER_BUILD)/synth $(LOWPOWER_SEEDS)/$*/synth
+	@$(MAKE) --no-print-directory $(LOWPOWER_SEEDS)/$*/groute/$(TOP).odb LOWPOWER_BUILD=$(LOWPOWER_SEEDS)/$* PLACE_SEED=$* \
+		LOWPOWER_PIN_DEF=$(LOWPOWER_SEEDS)/pin_reference.def > $(LOWPOWER_SEEDS)/$*.log 2>&1; \
+	echo $$? > $(LOWPOWER_SEEDS)/$*.status
+
+# Picture of the routed variant
+$(eval $(call lowpower_stamp,final_picture,$(LOWPOWER_DEF) flow/settings.tcl flow/final_picture.tcl,$(OPENROAD) -version))
+
+$(LOWPOWER_PICTURE): $(LOWPOWER_BUILD)/stamps/final_picture.hash
+	@QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LOWPOWER_BUILD) $(OPENROAD) -no_init -no_splash -exit flow/final_picture.tcl \
+		> $(LOWPOWER_REPORTS)/final_picture.log 2>&1 || { tail -20 $(LOWPOWER_REPORTS)/final_picture.log; exit 1; }
+	@echo "Picture in $@"
+
+# Hand-off views of 1.2L, one session for each mode and corner, and the abstract, netlist, parasitics
+# and constraints
+LOWPOWER_VIEWS_DIR   = $(LOWPOWER_BUILD)/views
+LOWPOWER_VIEW_LIBS   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(LOWPOWER_VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+LOWPOWER_VIEW_LAYOUT = $(LOWPOWER_VIEWS_DIR)/$(TOP).lef $(LOWPOWER_VIEWS_DIR)/$(TOP).v \
+	$(foreach mode,$(VIEW_MODES),$(LOWPOWER_VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),$(LOWPOWER_VIEWS_DIR)/$(TOP).$(corner).spef)
+LOWPOWER_VIEW_INPUTS = $(LOWPOWER_ODB) $(LOWPOWER_DEF) $(LOWPOWER_SPEF) $(SDC_FILES) flow/settings.tcl flow/views.tcl \
+	flow/views_layout.tcl scripts/lef_antenna.py
+LOWPOWER_VIEWS_SIGNOFF = $(if $(filter command line environment,$(origin VIEWS_SIGNOFF)),$(VIEWS_SIGNOFF),$(LOWPOWER_SIGNOFF))
+
+$(eval $(call lowpower_stamp,views,$(LOWPOWER_VIEW_INPUTS),$(PNR) -version))
+
+$(LOWPOWER_VIEW_LIBS): $(LOWPOWER_VIEWS_DIR)/$(TOP)_%.lib: $(LOWPOWER_BUILD)/stamps/views.hash
+	@echo "== timing view 1.2L $*"
+	@BUILD_DIR=$(LOWPOWER_BUILD) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(PNR_RUN) flow/views.tcl > $(LOWPOWER_REPORTS)/views_$*.log 2>&1 || { tail -20 $(LOWPOWER_REPORTS)/views_$*.log; exit 1; }
+	@grep -E '^Views' $(LOWPOWER_REPORTS)/views_$*.log
+
+$(LOWPOWER_VIEW_LAYOUT) &: $(LOWPOWER_BUILD)/stamps/views.hash
+	@echo "== layout views 1.2L"
+	@BUILD_DIR=$(LOWPOWER_BUILD) $(PNR_RUN) flow/views_layout.tcl > $(LOWPOWER_REPORTS)/views_layout.log 2>&1 \
+		|| { tail -20 $(LOWPOWER_REPORTS)/views_layout.log; exit 1; }
+	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(LOWPOWER_REPORTS)/views_layout.log
+
+.PHONY: lowpower-layout lowpower-views lowpower-check-views lowpower-checks lowpower-signoff lowpower-final-check \
+	lowpower-antenna-strict lowpower-check-spares lowpower-pin-table lowpower-spare-table lowpower-load-duty \
+	lowpower-power lowpower-ci lowpower
+
+lowpower-views: lowpower-eco
+	@$(MAKE) --no-print-directory $(LOWPOWER_VIEW_LIBS) $(LOWPOWER_VIEW_LAYOUT)
+
+# Views against the notes, the sign-off run of the variant, the 1.2L RTL and the abstract of 1.2C
+lowpower-check-views: lowpower-views
+	@echo "== view check 1.2L"
+	@RTL_FILES="$(LOWPOWER_RTL)" $(PYTHON) scripts/check_views.py --views $(LOWPOWER_VIEWS_DIR) --notes doc/integration.rst \
+		--signoff $(LOWPOWER_VIEWS_SIGNOFF) --def $(LOWPOWER_DEF) --reference-lef $(COMPACT_VIEWS_DIR)/$(TOP).lef \
+		--kit-liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib --modes $(VIEW_MODES) --corners $(CORNERS) \
+		--equivalence $(EQUIVALENCE_RUN) --build $(LOWPOWER_BUILD) --equivalence-log $(LOWPOWER_REPORTS)/check_views_equiv.log \
+		> $(LOWPOWER_REPORTS)/check_views.log 2>&1; \
+	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(LOWPOWER_REPORTS)/check_views.log; exit $$status
+
+# The routed variant, checked against the layout of its record run
+LOWPOWER_FINAL_SHA ?=
+
+lowpower-final-check: lowpower-eco
+	@echo "== 1.2L layout"
+	@sum=$$(sha256sum $(LOWPOWER_DEF) | cut -d' ' -f1); \
+	if [ -z "$(LOWPOWER_FINAL_SHA)" ]; then echo "FAIL no recorded layout of 1.2L to compare with (sha256 $$sum)"; exit 1; fi; \
+	if [ "$$sum" != "$(LOWPOWER_FINAL_SHA)" ]; then echo "FAIL $(LOWPOWER_DEF) is not the 1.2L layout (sha256 $$sum)"; exit 1; fi; \
+	echo "PASS $(LOWPOWER_DEF) is the 1.2L layout (sha256 $$sum)"
+
+lowpower-layout: lowpower-gds
+	@$(MAKE) --no-print-directory $(LOWPOWER_PICTURE) $(LOWPOWER_VIEW_LIBS) $(LOWPOWER_VIEW_LAYOUT)
+
+# The stricter antenna deck on the variant's GDS
+lowpower-antenna-strict: lowpower-gds
+	@$(MAKE) --no-print-directory antenna-strict-run ANTENNA_GDS=$(LOWPOWER_GDS) ANTENNA_DIR=$(LOWPOWER_BUILD)/antenna
+
+# Pin access of every spare input and the tie nets as trees
+lowpower-check-spares: lowpower-eco
+	@echo "== spare access and tie nets, 1.2L"
+	@$(PYTHON) scripts/check_spares.py --def $(LOWPOWER_DEF) --lef $(SPARE_LEFS) --report $(LOWPOWER_REPORTS)/check_spares.rpt \
+		> $(LOWPOWER_REPORTS)/check_spares.log 2>&1; \
+	status=$$?; grep -E '^(Spares|PASS|FAIL)' $(LOWPOWER_REPORTS)/check_spares.log; exit $$status
+
+# Pin coordinates and spare groups of the routed variant, each compared with those of 1.2C
+lowpower-pin-table: lowpower-eco compact-eco
+	@mkdir -p $(LOWPOWER_REPORTS)
+	@$(PYTHON) scripts/pin_table.py $(LOWPOWER_DEF) $(LOWPOWER_REPORTS)/pins.rst
+	@$(PYTHON) scripts/pin_table.py $(COMPACT_DEF) $(LOWPOWER_REPORTS)/pins_1_2c.rst
+	@diff -u $(LOWPOWER_REPORTS)/pins_1_2c.rst $(LOWPOWER_REPORTS)/pins.rst > $(LOWPOWER_REPORTS)/pins.diff \
+		&& echo "PASS the pins of 1.2L are those of 1.2C" || { head -20 $(LOWPOWER_REPORTS)/pins.diff; echo "FAIL the pins of 1.2L differ from 1.2C"; exit 1; }
+
+lowpower-spare-table: lowpower-eco compact-eco
+	@mkdir -p $(LOWPOWER_REPORTS)
+	@$(PYTHON) scripts/spare_table.py $(LOWPOWER_DEF) $(LOWPOWER_REPORTS)/spares.rst
+	@$(PYTHON) scripts/spare_table.py $(COMPACT_DEF) $(LOWPOWER_REPORTS)/spares_1_2c.rst
+	@diff -u $(LOWPOWER_REPORTS)/spares_1_2c.rst $(LOWPOWER_REPORTS)/spares.rst > $(LOWPOWER_REPORTS)/spares.diff \
+		&& echo "PASS the spare groups of 1.2L are those of 1.2C" || { head -20 $(LOWPOWER_REPORTS)/spares.diff; echo "FAIL the spare groups of 1.2L differ from 1.2C"; exit 1; }
+
+# Load duty of the banks and the SRAM enables on the workload run, in the 1.2 sources
+LOWPOWER_DUTY = $(LOWPOWER_BUILD)/power
+
+lowpower-load-duty: $(METAL_DESIGN)
+	@echo "== load duty on the workload run, 1.2 sources"
+	@tests/power/run_load_duty.sh $(LOWPOWER_DUTY) $(METAL_SRC)
+
+# Power of 1.2C and 1.2L side by side, from the two sign-off runs
+lowpower-power: lowpower-load-duty
+	@echo "== power of 1.2C and 1.2L"
+	@$(PYTHON) scripts/power_breakdown.py --layout 1.2C $(COMPACT_SIGNOFF) $(COMPACT_DEF) \
+		--layout 1.2L $(LOWPOWER_SIGNOFF) $(LOWPOWER_DEF) --duty $(LOWPOWER_DUTY)/load_duty.tsv --out $(LOWPOWER_DUTY) \
+		> $(LOWPOWER_DUTY)/power.txt; \
+	status=$$?; grep -E '^(1\.2|FAIL)' $(LOWPOWER_DUTY)/power.txt; exit $$status
+	@tests/power/probe_breakdown.sh $(COMPACT_SIGNOFF) $(COMPACT_DEF) $(LOWPOWER_DUTY)/load_duty.tsv
+
+# The project's own checks of the routed variant
+lowpower-checks: lowpower-layout
+	@echo "== scan shift check, 1.2L"
+	@tests/scan/check_scan.sh $(LOWPOWER_NETLIST) $(LOWPOWER_BUILD)/scan_chains.txt $(LOWPOWER_BUILD)/checks/scan 2>&1 \
+		| tee $(LOWPOWER_REPORTS)/check_scan.log; exit $${PIPESTATUS[0]}
+	@echo "== reset X-propagation check, 1.2L"
+	@RTL_FILES="$(LOWPOWER_RTL)" tests/xprop/check_xprop.sh $(LOWPOWER_NETLIST) $(LOWPOWER_BUILD)/checks/xprop 2>&1 \
+		| tee $(LOWPOWER_REPORTS)/check_xprop.log; exit $${PIPESTATUS[0]}
+	@echo "== floorplan checks on the routed layout, 1.2L"
+	@CHECK_SETTINGS=compact/settings.tcl BUILD_DIR=$(LOWPOWER_BUILD) CHECK_DEF=$(LOWPOWER_DEF) \
+		FLOORPLAN_DEF=$(LOWPOWER_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(METAL_DEF) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOWPOWER_REPORTS)/check_floorplan_final.log \
+		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
+	@echo "== bit-slice check, 1.2L"
+	@BUILD_DIR=$(LOWPOWER_BUILD) $(OPENROAD) -no_init -no_splash -exit scripts/check_bitslice.tcl 2>&1 \
+		| tee $(LOWPOWER_REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; exit $${PIPESTATUS[0]}
+	@for corner in $(CLOCK_CORNERS); do \
+		echo "== merger path $$corner, 1.2L"; \
+		BUILD_DIR=$(LOWPOWER_BUILD) MERGER_CORNER=$$corner MERGER_REPORT=$(LOWPOWER_REPORTS)/merger_path_$$corner.rpt \
+			$(PNR_RUN) scripts/merger_path.tcl > $(LOWPOWER_REPORTS)/merger_path_$$corner.log 2>&1 \
+			|| { grep -E '^(Merger path|PASS|FAIL)' $(LOWPOWER_REPORTS)/merger_path_$$corner.log; tail -5 $(LOWPOWER_REPORTS)/merger_path_$$corner.log; exit 1; }; \
+		grep -E '^(Merger path|PASS|FAIL)' $(LOWPOWER_REPORTS)/merger_path_$$corner.log; \
+		echo "== clock latency $$corner, 1.2L"; \
+		BUILD_DIR=$(LOWPOWER_BUILD) CLOCK_CORNER=$$corner CLOCK_REPORT=$(LOWPOWER_REPORTS)/clock_latency_$$corner.rpt \
+			$(PNR_RUN) scripts/clock_latency.tcl > $(LOWPOWER_REPORTS)/clock_latency_$$corner.log 2>&1 \
+			|| { tail -20 $(LOWPOWER_REPORTS)/clock_latency_$$corner.log; exit 1; }; \
+		grep -E '^Clock latency' $(LOWPOWER_REPORTS)/clock_latency_$$corner.log; \
+	done
+	@grep -h '^Design area' $(LOWPOWER_REPORTS)/eco_area.rpt | sed 's/^/Final utilization, closure stage: /'
+	@$(MAKE) --no-print-directory lowpower-check-spares
+	@$(MAKE) --no-print-directory lowpower-pin-table
+	@$(MAKE) --no-print-directory lowpower-antenna-strict
+
+LOWPOWER_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# Sign-off of 1.2L, then its views against that run, its power beside 1.2C and the project's own checks
+lowpower-signoff: lowpower-layout
+	@echo "== sign-off 1.2L"
+	$(SIGNOFF) run $(LOWPOWER_CONFIG) $(LOWPOWER_SIGNOFF_FLAGS) --out $(LOWPOWER_SIGNOFF)
+	@$(MAKE) --no-print-directory lowpower-check-views
+	@$(MAKE) --no-print-directory lowpower-power
+
+lowpower: lowpower-final-check lowpower-signoff lowpower-checks
+
+# What CI runs of 1.2L: its sources' checks, the side-by-side runs against 1.2 and their probes, and the
+# equivalence of the synthesized 1.2L with the 1.2 RTL
+lowpower-ci:
+	@$(MAKE) --no-print-directory lowpower-signoff-checks
+	@$(MAKE) --no-print-directory lowpower-side-by-side
+	@$(MAKE) --no-print-directory lowpower-side-by-side-probe
+	@$(MAKE) --no-print-directory lowpower-counter-wrap
+	@$(MAKE) --no-print-directory lowpower-counter-wrap-probe
+	@$(MAKE) --no-print-directory lowpower-rtl-equiv
+
+ci: lowpower-ci
+
+include tests/lowpower/lowpower_tests.mk

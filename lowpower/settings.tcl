@@ -13,3 +13,6 @@ set lp_move_gates 1
 # slew limit of 0.15 ns up to about 34 fF.
 set lp_unbuffer_gates 1
 set lp_direct_span 40.0
+
+# Buffer that an input port gets back where repair took its buffer away
+set port_buffer_cell sg13g2_buf_2
