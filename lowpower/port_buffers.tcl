@@ -1,6 +1,7 @@
 # Buffers of the input ports
 
-# Put a buffer back on each input port that timing repair left without one, and keep every port buffer
+# Put a buffer back on each input port that timing repair left without one, and keep each port's
+# single buffer from later repair
 # Repair removes a port's buffer where placement had buffered the port already and the tree stage's
 # buffer_ports then passed it over, so the port would meet logic at the block's edge.
 proc keep_port_buffers {mend} {
@@ -18,9 +19,16 @@ proc keep_port_buffers {mend} {
             }
         }
         if {![llength $loads]} continue
-        set first [[lindex $loads 0] getInst]
-        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
-            $first setDoNotTouch 1
+        set buffers {}
+        foreach iterm $loads {
+            if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        if {[llength $buffers] == [llength $loads]} {
+            if {[llength $buffers] == 1} {
+                [lindex $buffers 0] setDoNotTouch 1
+            }
             incr kept
             continue
         }
@@ -40,5 +48,5 @@ proc keep_port_buffers {mend} {
     if {$added} {
         detailed_placement
     }
-    puts "Port buffers: $added input ports buffered again, $kept port buffers kept from repair"
+    puts "Port buffers: $added input ports buffered again, $kept ports with buffers kept from repair"
 }
