@@ -64,7 +64,7 @@ define lowpower_stage
 	@echo "== lowpower $(1)"
 	@mkdir -p $(LOWPOWER_REPORTS)
 	@start=$$(date +%s); \
-	BUILD_DIR=$(LOWPOWER_BUILD) PIN_ORDER_DEF=$(LOWPOWER_PIN_DEF) $(PNR_RUN) $(2) > $(LOWPOWER_REPORTS)/$(1).log 2>&1 \
+	BUILD_DIR=$(LOWPOWER_BUILD) PIN_ORDER_DEF=$(LOWPOWER_PIN_DEF) SPARE_PLAN=$(LOWPOWER_SPARE_PLAN) $(PNR_RUN) $(2) > $(LOWPOWER_REPORTS)/$(1).log 2>&1 \
 		|| { tail -30 $(LOWPOWER_REPORTS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOWPOWER_REPORTS)/$(1).time
 	@grep -E '^(Floorplan|Pins|Bit slice|Scan|Placement|Repair|Checks|Spares|Clock tree|Port buffers|Antenna|Global route|Timing|Saved|Routing|ECO|Merger hold: [0-9]+ delay)' \
@@ -78,7 +78,11 @@ LOWPOWER_FLOORPLAN_INPUTS = $(LOWPOWER_SYNTH) $(LOWPOWER_PIN_DEF) constraints/$(
 LOWPOWER_PLACE_INPUTS = $(LOWPOWER_FLOORPLAN) constraints/$(TOP).func.sdc $(COMPACT_SETTINGS) compact/run_place.tcl \
 	compact/bitslice.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/checks.tcl flow/stages.tcl \
 	$(wildcard $(PNR_HOOKS)/global_place.tcl)
-LOWPOWER_SPARES_INPUTS = $(LOWPOWER_PLACE) $(COMPACT_SETTINGS) compact/run_spares.tcl compact/spares.tcl flow/stages.tcl
+# Group points of the spare plan of 1.2C; the seed runs take a copy, as of the pin order
+LOWPOWER_PLAN_FILE   = $(LOWPOWER_DIR)/spare_plan.txt
+LOWPOWER_SPARE_PLAN ?= $(LOWPOWER_PLAN_FILE)
+LOWPOWER_SPARES_INPUTS = $(LOWPOWER_PLACE) $(LOWPOWER_SPARE_PLAN) $(LOWPOWER_SETTINGS) lowpower/run_spares.tcl compact/spares.tcl \
+	flow/stages.tcl
 LOWPOWER_LATE_INPUTS = constraints/$(TOP).func.sdc $(LOWPOWER_SETTINGS) flow/stages.tcl compact/merger_hold.tcl lowpower/port_buffers.tcl
 LOWPOWER_CTS_INPUTS = $(LOWPOWER_SPARES) $(LOWPOWER_LATE_INPUTS) lowpower/run_cts.tcl lowpower/cts.tcl flow/cts_repair.tcl \
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
@@ -109,7 +113,14 @@ $(LOWPOWER_PLACE) $(LOWPOWER_BUILD)/place/$(TOP).v &: $(LOWPOWER_BUILD)/stamps/p
 	$(call lowpower_stage,place,compact/run_place.tcl)
 
 $(LOWPOWER_SPARES): $(LOWPOWER_BUILD)/stamps/spares.hash
-	$(call lowpower_stage,spares,compact/run_spares.tcl)
+	$(call lowpower_stage,spares,lowpower/run_spares.tcl)
+
+# Group points of the spare plan of 1.2C, as its spare stage placed them
+$(LOWPOWER_PLAN_FILE): $(COMPACT_SPARES)
+	@mkdir -p $(LOWPOWER_DIR)
+	@grep -E '^  g[0-9]+ ' $(COMPACT_REPORTS)/spares.log | awk '{print $$1, $$2, $$3}' > $@.new
+	@[ -s $@.new ] || { echo "FAIL no spare group points in $(COMPACT_REPORTS)/spares.log"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(LOWPOWER_CTS): $(LOWPOWER_BUILD)/stamps/cts.hash
 	$(call lowpower_stage,cts,lowpower/run_cts.tcl)
@@ -141,6 +152,7 @@ lowpower-place: lowpower-floorplan
 	@$(MAKE) --no-print-directory $(LOWPOWER_PLACE)
 
 lowpower-spares: lowpower-place
+	@$(MAKE) --no-print-directory compact-spares
 	@$(MAKE) --no-print-directory $(LOWPOWER_SPARES)
 
 lowpower-cts: lowpower-spares
@@ -181,7 +193,9 @@ LOWPOWER_SEED_LIST ?= 1 2 3 4
 
 lowpower-route-margin: lowpower-floorplan
 	@mkdir -p $(LOWPOWER_SEEDS)
+	@$(MAKE) --no-print-directory $(LOWPOWER_PLAN_FILE)
 	@cp $(METAL_DEF) $(LOWPOWER_SEEDS)/pin_reference.def
+	@cp $(LOWPOWER_PLAN_FILE) $(LOWPOWER_SEEDS)/spare_plan.txt
 	@$(MAKE) --no-print-directory $(addprefix lowpower-route-margin-,$(LOWPOWER_SEED_LIST))
 	@echo "== lowpower global routing by seed"
 	@failed=0; \
@@ -203,7 +217,8 @@ lowpower-route-margin-%:
 	@rm -rf $(LOWPOWER_SEEDS)/$*/synth $(LOWPOWER_SEEDS)/$*/groute $(LOWPOWER_SEEDS)/$*/reports/global_route.log
 	@cp -r $(LOWPOWER_BUILD)/synth $(LOWPOWER_SEEDS)/$*/synth
 	@$(MAKE) --no-print-directory $(LOWPOWER_SEEDS)/$*/groute/$(TOP).odb LOWPOWER_BUILD=$(LOWPOWER_SEEDS)/$* PLACE_SEED=$* \
-		LOWPOWER_PIN_DEF=$(LOWPOWER_SEEDS)/pin_reference.def > $(LOWPOWER_SEEDS)/$*.log 2>&1; \
+		LOWPOWER_PIN_DEF=$(LOWPOWER_SEEDS)/pin_reference.def LOWPOWER_SPARE_PLAN=$(LOWPOWER_SEEDS)/spare_plan.txt \
+		> $(LOWPOWER_SEEDS)/$*.log 2>&1; \
 	echo $$? > $(LOWPOWER_SEEDS)/$*.status
 
 # Picture of the routed variant
@@ -240,7 +255,7 @@ $(LOWPOWER_VIEW_LAYOUT) &: $(LOWPOWER_BUILD)/stamps/views.hash
 	@grep -E '^(Views|Antenna: [0-9]|Antenna: (largest|diffusion))' $(LOWPOWER_REPORTS)/views_layout.log
 
 .PHONY: lowpower-layout lowpower-views lowpower-check-views lowpower-checks lowpower-signoff lowpower-final-check \
-	lowpower-antenna-strict lowpower-check-spares lowpower-pin-table lowpower-spare-table lowpower-load-duty \
+	lowpower-antenna-strict lowpower-check-spares lowpower-pin-table lowpower-spare-plan lowpower-load-duty \
 	lowpower-power lowpower-ci lowpower
 
 lowpower-views: lowpower-eco
@@ -280,7 +295,7 @@ lowpower-check-spares: lowpower-eco
 		> $(LOWPOWER_REPORTS)/check_spares.log 2>&1; \
 	status=$$?; grep -E '^(Spares|PASS|FAIL)' $(LOWPOWER_REPORTS)/check_spares.log; exit $$status
 
-# Pin coordinates and spare groups of the routed variant, each compared with those of 1.2C
+# Pin coordinates of the routed variant and the points of its spare groups, each compared with those of 1.2C
 lowpower-pin-table: lowpower-eco compact-eco
 	@mkdir -p $(LOWPOWER_REPORTS)
 	@$(PYTHON) scripts/pin_table.py $(LOWPOWER_DEF) $(LOWPOWER_REPORTS)/pins.rst
@@ -288,12 +303,14 @@ lowpower-pin-table: lowpower-eco compact-eco
 	@diff -u $(LOWPOWER_REPORTS)/pins_1_2c.rst $(LOWPOWER_REPORTS)/pins.rst > $(LOWPOWER_REPORTS)/pins.diff \
 		&& echo "PASS the pins of 1.2L are those of 1.2C" || { head -20 $(LOWPOWER_REPORTS)/pins.diff; echo "FAIL the pins of 1.2L differ from 1.2C"; exit 1; }
 
-lowpower-spare-table: lowpower-eco compact-eco
+lowpower-spare-plan: lowpower-spares
 	@mkdir -p $(LOWPOWER_REPORTS)
-	@$(PYTHON) scripts/spare_table.py $(LOWPOWER_DEF) $(LOWPOWER_REPORTS)/spares.rst
-	@$(PYTHON) scripts/spare_table.py $(COMPACT_DEF) $(LOWPOWER_REPORTS)/spares_1_2c.rst
-	@diff -u $(LOWPOWER_REPORTS)/spares_1_2c.rst $(LOWPOWER_REPORTS)/spares.rst > $(LOWPOWER_REPORTS)/spares.diff \
-		&& echo "PASS the spare groups of 1.2L are those of 1.2C" || { head -20 $(LOWPOWER_REPORTS)/spares.diff; echo "FAIL the spare groups of 1.2L differ from 1.2C"; exit 1; }
+	@grep -E '^  g[0-9]+ ' $(COMPACT_REPORTS)/spares.log | awk '{print $$1, $$2, $$3}' > $(LOWPOWER_REPORTS)/spare_points_1_2c.txt
+	@grep -E '^  g[0-9]+ ' $(LOWPOWER_REPORTS)/spares.log | awk '{print $$1, $$2, $$3}' > $(LOWPOWER_REPORTS)/spare_points.txt
+	@[ -s $(LOWPOWER_REPORTS)/spare_points_1_2c.txt ] || { echo "FAIL no spare group points in $(COMPACT_REPORTS)/spares.log"; exit 1; }
+	@diff -u $(LOWPOWER_REPORTS)/spare_points_1_2c.txt $(LOWPOWER_REPORTS)/spare_points.txt > $(LOWPOWER_REPORTS)/spare_points.diff \
+		&& echo "PASS the $$(wc -l < $(LOWPOWER_REPORTS)/spare_points.txt) spare group points of 1.2L are those of 1.2C" \
+		|| { head -20 $(LOWPOWER_REPORTS)/spare_points.diff; echo "FAIL the spare group points of 1.2L differ from 1.2C"; exit 1; }
 
 # Load duty of the banks and the SRAM enables on the workload run, in the 1.2 sources
 LOWPOWER_DUTY = $(LOWPOWER_BUILD)/power
@@ -342,6 +359,7 @@ lowpower-checks: lowpower-layout
 	@grep -h '^Design area' $(LOWPOWER_REPORTS)/eco_area.rpt | sed 's/^/Final utilization, closure stage: /'
 	@$(MAKE) --no-print-directory lowpower-check-spares
 	@$(MAKE) --no-print-directory lowpower-pin-table
+	@$(MAKE) --no-print-directory lowpower-spare-plan
 	@$(MAKE) --no-print-directory lowpower-antenna-strict
 
 LOWPOWER_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
