@@ -52,7 +52,7 @@ lane-latency:
 own-checks: check-scan check-xprop check-bitslice check-floorplan
 
 # Build everything and run the whole sign-off, of 1.0, then of the 1.1 change on it and of the 1.2 change on that,
-# then of the compact variant 1.2C
+# then of the compact variant 1.2C and of its low-power variant 1.2L
 signoff: ci-flow layout own-checks
 	@echo "== sign-off"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
@@ -61,6 +61,7 @@ signoff: ci-flow layout own-checks
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory metal
 	@$(MAKE) --no-print-directory compact
+	@$(MAKE) --no-print-directory lowpower
 
 # Worst paths by class from the last sign-off run
 path-classes:
