@@ -272,7 +272,7 @@ lowpower-check-views: lowpower-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(LOWPOWER_REPORTS)/check_views.log; exit $$status
 
 # The routed variant, checked against the layout of its record run
-LOWPOWER_FINAL_SHA ?=
+LOWPOWER_FINAL_SHA ?= b20499cffbbafed3d8f149f8128e20fb3fbaf84c87bb8f5bd493d02c91603643
 
 lowpower-final-check: lowpower-eco
 	@echo "== 1.2L layout"

@@ -44,6 +44,21 @@ vertex_selector_eco,setup_slack_ns,0.365121
 vertex_selector_eco,synth_cells,32702
 vertex_selector_eco,timed_endpoints,35666
 vertex_selector_eco,wire_length_um,2.36281e+06
+vertex_selector_lowpower,bench_decision_latency,175
+vertex_selector_lowpower,bench_pair_rate,1000
+vertex_selector_lowpower,cell_area_um2,739303
+vertex_selector_lowpower,core_area_um2,2.00647e+06
+vertex_selector_lowpower,die_area_um2,2.07244e+06
+vertex_selector_lowpower,excepted_endpoints,22789
+vertex_selector_lowpower,exceptions,17
+vertex_selector_lowpower,hold_slack_ns,0.082414
+vertex_selector_lowpower,max_delays_ns,48.317
+vertex_selector_lowpower,period_ns,8.317
+vertex_selector_lowpower,power_mw,33.3309
+vertex_selector_lowpower,setup_slack_ns,0.266355
+vertex_selector_lowpower,synth_cells,32673
+vertex_selector_lowpower,timed_endpoints,35750
+vertex_selector_lowpower,wire_length_um,2.27287e+06
 vertex_selector_metal,bench_decision_latency,175
 vertex_selector_metal,bench_pair_rate,1000
 vertex_selector_metal,cell_area_um2,754821
