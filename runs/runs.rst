@@ -37,6 +37,8 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-compact-part-2``    62aaa0e  1.2C closure, 4 seeds         +0.02 to +0.11  0    +0.014 to +0.048  --          0, 0, 0, 0      1399450 to 1407203
 ``2026-12-23-compact-part-2``    62aaa0e  1.2C SIGNOFF PASS, --record   +0.171 (s/o)    0    +0.088 (s/o)      0           0               1401698
 ``2026-12-23-compact-part-2``    c5b5468  1.0-1.2C PASS, --release      +0.171 (s/o)    0    +0.088 (s/o)      0           0               1401698
+``2026-12-24-low-power``         99c897d  1.2L global route, 4 seeds    +0.35 to +0.52  0    +0.055 to +0.070  0, 0, 0, 0  --              1376548 to 1384084
+``2026-12-24-low-power``         99c897d  1.2L SIGNOFF PASS, --record   +0.266 (s/o)    0    +0.082 (s/o)      0           0               1385308
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
@@ -46,4 +48,5 @@ four seeds at 4 threads. The 1.1 rows are of the change on the 1.0 layout;
 the first had gate copies that the view check could not prove. The 1.2 row
 is of the metal-only change on the 1.1 layout. The 1.2C rows are of the compact
 variant's own layout at 65% starting utilization, the range over the four
-seeds at 4 threads.
+seeds at 4 threads. The 1.2L rows are of the low-power variant in the 1.2C
+outline, its seeds at 3 threads.
