@@ -13,7 +13,10 @@ to R7-3 from a review of the plan of release 1.2, which adds the read-only
 alone. Cases R8-1 to R8-3 come from reading release 1.2, and R9-1 to R9-4
 from a review of the plan of release 1.2C, the compact variant, which hardens
 the 1.2 function as a new layout at 65% starting utilization. Cases R10-1 to
-R10-4 come from reading the first part of 1.2C. Each row gives
+R10-4 come from reading the first part of 1.2C. Cases R11-1 to R11-3 come
+from reading the second part of 1.2C, and R12-1 to R12-4 from a review of the
+plan of release 1.2L, which takes power out of 1.2C with the same function,
+outline and pins. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The results of
 those runs are in the README and in ``runs/``.
@@ -237,3 +240,38 @@ those runs are in the README and in ``runs/``.
      - moderate
      - All four seeds were taken through detailed routing and closure, with the router's violations after each iteration recorded. Each ends with 0 routing and 0 antenna violations and within the merger share.
      - ``compact-route-seeds``, 1.2C part 2 run record
+   * - R11-1
+     - The rebuilt tree of 1.2C has 0.500 ns of ``core_clk`` skew at slow (0.517 ns by the project's script), and its leaves are a third full: clusters of at most 60 um, a subtree for each clock gate, 1807 leaf buffers at a median of three sinks, and clusters that span queue bank 1 with wires round its west end.
+     - moderate
+     - The 1.2L tree stage moves each clock gate to the centre of its sinks, clusters leaves up to 200 um across and eight sinks, builds without the skew bound, with which the builder balanced the SRAM clock pins and took more buffers, and lets a gate drive up to eight close sinks without a buffer (no gate of 1.2L qualifies). Skew at most 0.30 ns is a target of 1.2L.
+     - ``scripts/clock_latency.tcl`` on 1.2L (0.202 ns slow, 0.078 ns fast), the sign-off ``clocks`` check of the 1.2L record run, ``lowpower-power`` (leaf buffers by fanout), 1.2L run record
+   * - R11-2
+     - The ``VSS`` drop of 1.2C doubled to 0.27% against 0.14% on ``VDD`` without a known cause.
+     - minor
+     - Read from the drop maps of both releases: the worst points of both rails lie in the north-east corner strip east of the second track SRAM (x 1714.6 to 1803.4 um), whose rows hold the input buffers and port diodes of the ports there. One ``VSS`` strap (x 1755.08 um) reaches those rails against two ``VDD`` straps (1717.58 and 1792.58 um), and in 1.2C's 296 rows the topmost rail at the core edge is ``VSS``. The grid is that of 1.2C and stays.
+     - ``ir`` check of the 1.2C and 1.2L record runs, 1.2L run record
+   * - R11-3
+     - Global routing of 1.2C overflows by one track at placer seeds 3 and 4 at the north-west corner of queue bank 1; two fixes were dropped and an AHB region was not run.
+     - minor
+     - Third attempt, at the nets in the overflowing gcell: two of them were upper clock nets with the tree builder's wide spacing rule, which take two tracks each. The 1.2L tree has no such rule (``-apply_ndr none``). Built so, 1.2C's own seeds 3 and 4 route globally without overflow as well.
+     - ``lowpower-route-margin`` (0 tracks at all four seeds), the 1.2C seeds 3 and 4 rebuilt from the tree without the rule (0 tracks, 1.2L run record)
+   * - R12-1
+     - The plan counted 545 ungated lane registers and 9.2 mW, but all nine lane stages are gated and the workload keeps them open, so the first power target had no basis.
+     - serious
+     - The target is 36.0 mW on the workload at typical, a goal of the variant's own configuration. The inventory comes from the 1.2C power analysis with the load duty of every ungated bank measured on the workload run (``scripts/power_breakdown.py``, ``tests/power/``), and the clock tree's shape is the main measure.
+     - ``lowpower-load-duty`` and ``lowpower-power`` on the 1.2C and 1.2L record runs, the ``goals`` check of the 1.2L record run (``power_mw``), 1.2L run record
+   * - R12-2
+     - Gating a counter by its event would leave the registered carry of a wrap set until the next event, and AHB reads of all seven counters would freeze. No testbench run reaches 2^16 events.
+     - serious
+     - Each counter's low half is gated by its event, its high half by its carry, and the carry flops stay on the free clock. No flop that holds state without a load is gated by the event that set it.
+     - ``lowpower-counter-wrap`` (each counter preset short of 2^16 in both copies, read after the wrap) and ``lowpower-counter-wrap-probe`` (a copy with the high halves on the event fails), in CI
+   * - R12-3
+     - The skew figures were given without their source, and 1.2C was listed as meeting a skew it misses by about 0.2 ns.
+     - moderate
+     - Skew at most 0.30 ns is stated as a new target of 1.2L with both sources: sign-off's ``clocks`` check and ``scripts/clock_latency.tcl`` (1.0: 0.242 and 0.249 ns, 1.2C: 0.500 and 0.517 ns).
+     - README targets table, 1.2L run record
+   * - R12-4
+     - The saving of the SRAM read enable counted six macros, but only the queue banks hold their read enable high when idle.
+     - minor
+     - The change is made in the queue banks alone and counted alone. Its real saving is about 0.03 mW. Because sign-off's power analysis takes the SRAM enable pins as independent, it credits the change with 2.3 mW, which the run record and the README give apart.
+     - ``lowpower-power`` (SRAM clock power under independent pins and under the measured joint states), 1.2L run record
