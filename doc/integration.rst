@@ -595,3 +595,84 @@ The chip must take again:
 Software, the register map, the budgets and the scan chains' ports and
 clocks stay as in 1.2. The chains hold 840 or 839 flops on ``core_clk``
 (chains 0 to 6) and 524 on ``fabric_clk`` (chain 7).
+
+Release 1.2L, the low-power variant
+-----------------------------------
+
+Release 1.2L is 1.2C with less power, signed off on its own (run record
+*Release 1.2L, power recovery of the compact variant*). Its function,
+register map, outline, pins, grid, feed points, SRAM places and spare plan
+are those of 1.2C, so everything that this page says of 1.2C holds for 1.2L
+unless this section says otherwise. ``ID`` reads 0x0000_0102, as in 1.2 and
+1.2C. The chip tells the three macros apart by its own identification.
+
+Power
+~~~~~
+
+On the sustained-frame workload at the typical corner sign-off gives these
+figures (mW):
+
+==========================  ======  ======
+Kind                        1.2C    1.2L
+==========================  ======  ======
+Registers                   13.91   11.52
+SRAMs                       12.46   10.12
+Clock buffers               5.27    4.88
+Logic                       3.87    3.78
+Buffers and inverters       2.29    2.32
+Hold delay cells            0.60    0.35
+Clock gates                 0.29    0.37
+Total                       38.69   33.33
+==========================  ======  ======
+
+28 new clock gates stop the clock of banks that load on a condition, among
+them the event counters, and the tree has fuller leaves. Note that 2.3 mW of
+the SRAM figure is the analysis's treatment of the queue banks' read enable,
+which 1.2L holds low while a bank is off: the analysis weighs the SRAM's
+enable pins as independent signals. Counted with the states that the
+workload gives together, the queue banks take about 3.7 mW each in both
+releases, and the block 40.2 mW in 1.2C and 37.1 mW in 1.2L. Budget the
+supply for the larger figure. The static drop at the feed points is 1.72 mV
+(0.14%) on ``VDD`` and 3.00 mV (0.25%) on ``VSS``.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+Balance your tree to these insertion delays of 1.2L, from ``make
+lowpower-checks`` (``scripts/clock_latency.tcl``, one corner a session):
+
+==============  ======  ===========================  =========  ===========================
+Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
+==============  ======  ===========================  =========  ===========================
+``core_clk``    slow    1.769 / 1.863 / 1.971        0.202      0.640 / 1.133 / 1.735
+``core_clk``    fast    0.737 / 0.779 / 0.815        0.078      0.278 / 0.477 / 0.726
+``fabric_clk``  slow    0.940 / 0.960 / 0.996        0.056      none
+``fabric_clk``  fast    0.381 / 0.397 / 0.406        0.026      none
+==============  ======  ===========================  =========  ===========================
+
+Sign-off reads a mean of 1.833 ns for ``core_clk`` at the slow corner
+(1.2C: 1.512 ns), from which the port budgets count, and 0.199 ns of skew.
+The budgets are those of 1.2. The queue SRAMs are clocked about 1 ns before
+the registers, which shortens the merger's read path in the block to 1.33 ns
+of the 2.9 ns left.
+
+Taking 1.2L in place of 1.2C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract of 1.2L has the pins, pin shapes, obstructions and outline of
+1.2C (``make lowpower-check-views`` compares them), so the slot, the
+neighbours' pins and the TopMetal2 feed straps stay. The chip must take
+again:
+
+- the views of 1.2L (``make lowpower-layout`` writes them into
+  ``build/lowpower/final/`` and ``build/lowpower/views/``, with the same
+  file names), because the netlist, parasitics, timing arcs and insertion
+  delays are new;
+- the antenna figures of the abstract, which differ on 312 of the 366 pins;
+- the tree's balance to the later ``core_clk`` and earlier ``fabric_clk``
+  insertion delays above;
+- the scan patterns, because the chains hold the same flops in a new order
+  (840 or 839 a core chain, 524 on ``fabric_clk``);
+- any metal fix, which must be planned on the routed 1.2L layout. The spare
+  groups stand at the points of 1.2C with the same mix and names, but the
+  wires around them are new.
