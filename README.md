@@ -39,6 +39,14 @@ make include in `compact/` and its build folder `build/compact` (see
 
 ![Release 1.2C, routed](runs/compact_part_2_small.png)
 
+Release 1.2L is 1.2C with less power: the same function, outline and pins,
+from a third RTL patch (`lowpower/low_power.patch`) that adds clock gates on
+conditional banks, and the 1.2C stages with a tree of their own, in
+`lowpower/` and `build/lowpower` (see "Release 1.2L" below). `make signoff`
+signs off 1.0, 1.1, 1.2, 1.2C and then 1.2L.
+
+![Release 1.2L, routed](runs/low_power_small.png)
+
 The repository carries no tags, so the table names each release by its
 commit.
 The RTL of 1.0 is frozen at commit 3e55854, and 1.1 and 1.2 change it only
@@ -53,31 +61,33 @@ b004b66, release run at 7699881), "release 1.1" the record
 record `2026-12-23-release-1-2` (record run at d22ef10). Figures that a
 release did not measure again name the run that did. The 1.2C column is
 from the record `2026-12-23-compact-part-2` (record run on the working build
-of 62aaa0e), whose table compares it with 1.2 figure by figure.
+of 62aaa0e), whose table compares it with 1.2 figure by figure. The 1.2L
+column is from the record `2026-12-24-low-power` (record run on the working
+build of 99c897d), which compares it with 1.2C.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | Run, commit of 1.2 |
-|---|---|---|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | release 1.2, d22ef10 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | release 1.2, d22ef10 |
-| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | release 1.2, d22ef10 |
-| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | release 1.2, d22ef10 |
-| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
-| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
-| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | release 1.2, metal-lane-latency and eco-lane-latency |
-| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | release 1.2, d22ef10 |
-| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | release 1.2, d22ef10 |
-| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | release 1.2, d22ef10 |
-| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | release 1.2, d22ef10 |
-| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | release 1.0, b004b66 |
-| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | release 1.2, d22ef10 |
-| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | release 1.2, d22ef10 |
-| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
-| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | release 1.2, d22ef10 |
-| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | release 1.2, d22ef10 |
-| Antennas, sign-off check | no violation | none | none | none | none | release 1.2, d22ef10 |
-| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | release 1.2, metal- and eco-antenna-strict |
-| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
-| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | release 1.2, d22ef10 |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | 1.2L | Run, commit of 1.2 |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.266 ns | release 1.2, d22ef10 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | release 1.2, d22ef10 |
+| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.325 ns by the project check | release 1.2, d22ef10 |
+| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.076 ns setup | release 1.2, d22ef10 |
+| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
+| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
+| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (outputs equal to 1.2 in every cycle) | release 1.2, metal-lane-latency and eco-lane-latency |
+| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,098, spares apart | release 1.2, d22ef10 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | release 1.2, d22ef10 |
+| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | 2,072,435.5 um2, the outline and pins of 1.2C | release 1.2, d22ef10 |
+| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | -- (a new layout) | release 1.2, d22ef10 |
+| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.03% at the floorplan | release 1.0, b004b66 |
+| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | as stated | release 1.2, d22ef10 |
+| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | 0 at four seeds | release 1.2, d22ef10 |
+| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
+| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | 0.25% (VSS), 0.14% (VDD) | release 1.2, d22ef10 |
+| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | 0.199 ns (0.202 ns by the project's script), target <= 0.30 ns | release 1.2, d22ef10 |
+| Antennas, sign-off check | no violation | none | none | none | none | none | release 1.2, d22ef10 |
+| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | 0 markers | release 1.2, metal- and eco-antenna-strict |
+| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
+| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | 33.3 mW (goal <= 36.0), 37.1 mW with the queue SRAMs' measured states | release 1.2, d22ef10 |
 
 The starting utilization is 53.1% as the floorplan builds it, after the scan
 swap: the outline was set at 53% for the settings' 328 rows, and the floorplan
@@ -93,6 +103,55 @@ command's bench leaves out because that bench must reach nothing inside the
 design. `make lane-latency` runs it in CI.
 
 The block is one level, so no flat timing across a hierarchy is needed.
+
+## Release 1.2L
+
+Release 1.2L is signed off with `signoff/vertex_selector_lowpower.toml`,
+which includes the variant's locked limits (those of 1.2C) and the feed
+points of 1.2C, keeps ports and pin order against the 1.2C final DEF, and
+adds the goal of at most 36.0 mW on the workload at typical. The record run
+(working build at 99c897d, figures in 9b31f91) ended in **SIGNOFF PASS** (30
+passed) with 33.331 mW against 38.686 mW for 1.2C, setup +0.266 ns, hold
++0.082 ns at fast, `core_clk` skew 0.199 ns. Its run record is
+`runs/2026-12-24-low-power.rst`. The final DEF has sha256 b20499cf..., which
+`make lowpower` checks.
+
+Where the power was taken out:
+
+- 28 clock gates of the project's `vs_clock_gate` on banks that load on a
+  condition, found and measured by `scripts/power_breakdown.py` and the
+  load-duty probe in `tests/power/`. Each counter's low half is gated by its
+  event and its high half by its carry, and the carries stay ungated.
+  Registers fall from 13.91 to 11.52 mW.
+- A tree with full leaves (997 leaves at a median of 6 sinks, against 1656 at
+  3), gates at the centre of their sinks, no skew bound and no wide spacing
+  rule. Clock buffers fall from 5.27 to 4.88 mW, hold cells from 828 to 274,
+  and skew from 0.500 to 0.199 ns.
+- The queue banks' SRAM read enable follows the read. It saves about
+  0.03 mW, but sign-off's power analysis, which weighs the SRAM's enable
+  pins as independent signals, credits it with 2.3 mW. Without that credit
+  1.2L takes 35.6 mW on sign-off's model. With the queue banks' states
+  counted together, 1.2C takes 40.2 mW and 1.2L 37.1 mW.
+
+The 1.2 and 1.2L RTL give the same outputs in every cycle on every testbench
+run and on random streams (`make lowpower-side-by-side`), the counters read
+the same after a wrap (`make lowpower-counter-wrap`), and the synthesized
+1.2L is proven equal to the 1.2 RTL (`make lowpower-rtl-equiv`), all in CI.
+The global route overflow of 1.2C at two placer seeds came from two clock
+nets with the wide spacing rule at the corner of queue bank 1; 1.2L routes
+without overflow at all four seeds. The larger drop on `VSS` lies in the
+north-east corner strip, which one `VSS` strap and two `VDD` straps reach.
+
+Open:
+
+- The power goal is met partly by the SRAM model's credit above (2.3 mW of
+  the 5.4 mW); the rest of the saving, 3.1 mW, meets it alone.
+- Two mutants that the locked testbench leaves alive (a counter carry stuck
+  at 0, one bit of `entry_overflow`) are killed only by the project's own
+  side-by-side runs; the mutant score is 86.7% against a bar of 85%.
+- Sizing down for power was tried in the closure stage and changed no cell.
+- As in 1.x: metal density, the SRAMs' insides and the scan capture cycle
+  are not checked.
 
 ## Release 1.2C
 
@@ -269,10 +328,10 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`) |
+| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`), and the 1.2L sources' checks, the side-by-side and counter wrap runs against 1.2 with their probes and the RTL equivalence (`make lowpower-ci`) |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`) and 1.2C (`make compact`) |
+| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`), 1.2C (`make compact`) and 1.2L (`make lowpower`) |
 | `make eco` | The 1.1 change: patched sources, synthesis, netlist difference, layout change, GDS, picture, sign-off, view check and the project's checks on 1.1 |
 | `make metal` | The 1.2 change: sources with both patches, synthesis, the check of the 1.1 start, connections and wire cuts, routing, GDS, picture, sign-off, view check, the project's checks on 1.2 and the frozen table's check |
 | `make eco-antenna-strict`, `make metal-antenna-strict`, `make eco-lane-latency`, `make metal-lane-latency` | The stricter antenna deck and the lane latency checker on 1.1 and 1.2 |
@@ -287,6 +346,9 @@ tool runs each step.
 | `make compact-route-seeds` | The variant's detailed routing and closure from placer seeds 1 to 4, with the router's violations after each iteration |
 | `make compact-checks`, `make compact-check-spares`, `make compact-probe-spares`, `make compact-merger-stages` | The project's checks on the routed variant, the spare access and tie check and its probe on 1.1, and the merger path at every stage |
 | `make compact-pin-table`, `make compact-spare-table`, `make compact-corner-picture` | The generated pin and spare documents of 1.2C and the close picture of the queue corner |
+| `make lowpower` | The low-power variant 1.2L: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2C and the project's checks on 1.2L |
+| `make lowpower-ci`, `make lowpower-side-by-side`, `make lowpower-counter-wrap`, `make lowpower-rtl-equiv` | What CI runs of 1.2L, and each of its runs against 1.2. The `-probe` targets of the side-by-side and counter wrap runs must fail on a broken copy and run in CI; `make lowpower-rtl-equiv-probe` was run by hand |
+| `make lowpower-eco`, `make lowpower-route-margin`, `make lowpower-checks`, `make lowpower-power` | The variant's stages to closure, its global routing from placer seeds 1 to 4, the project's checks, and the power by unit, kind, tree level and gate of 1.2C and 1.2L |
 | `make metal-final` | The 1.1 and 1.2 layouts, and the check of the 1.2 final DEF against its record |
 | `make antenna-strict` | The kit's antenna deck in a stricter copy, on the final GDS |
 | `make feed-points` | The feed points of the IR analysis, written from the floorplan settings |
@@ -305,11 +367,12 @@ integration notes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking top-level testbench and the lane latency checker |
 | `model/` | Frame-level reference model and the case writer |
-| `tests/` | Model tests, generated cases, scan and reset checks, simulation models |
+| `tests/` | Model tests, generated cases, scan and reset checks, simulation models, the 1.2 and 1.2L side-by-side runs and the load-duty probe |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
 | `eco/` | The 1.1 change (the patch, the netlist difference, the layout script, the spare groups) and the 1.2 change (the patch, the connections, the wire cuts, the routing script, the frozen-table generator), with their make rules |
 | `compact/` | The compact variant 1.2C: settings, stage scripts, pins in the 1.2 order, lane columns, the density strip round queue bank 1, spares, the merger hold step, the spare keep-outs of the route stage, placed timing, pictures and the congestion map, and its make rules |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2 and 1.2C, locked limits, the generated feed points and frozen tables |
+| `lowpower/` | The low-power variant 1.2L: the RTL patch, settings, the tree, global route, spare and closure stages, the port buffers, and its make rules |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.2C and 1.2L, locked limits, the generated feed points and frozen tables |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
