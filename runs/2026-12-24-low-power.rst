@@ -224,6 +224,27 @@ Record run
     figures: ... power_mw=33.331 ... setup_slack_ns=0.26636 hold_slack_ns=0.082414
     SIGNOFF PASS vertex_selector_lowpower: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a clean clone of
+72b33df with an empty build folder, 4874 s::
+
+    SIGNOFF PASS vertex_selector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_metal: 31 passed; not applicable: rebuilt, levels, faults
+    PASS build/compact/final/vertex_selector.def is the 1.2C layout (sha256 de26713907341c86cddc34708df1cf73f7ec7c15796c26a0f4cd2d7db578f2b8)
+    SIGNOFF PASS vertex_selector_compact: 31 passed; not applicable: rebuilt, levels, faults
+    PASS build/lowpower/final/vertex_selector.def is the 1.2L layout (sha256 b20499cffbbafed3d8f149f8128e20fb3fbaf84c87bb8f5bd493d02c91603643)
+    SIGNOFF PASS vertex_selector_lowpower: 31 passed; not applicable: rebuilt, levels, faults
+    PASS the 59 spare group points of 1.2L are those of 1.2C
+    PASS markers: 0 in build/lowpower/antenna/antenna.lyrdb over 31 rules
+
+The 1.0, 1.1 and 1.2 layouts were rebuilt to their records too, every view
+check passed, and the spare check flagged the 1.1 layout as its probe must.
+CI (``.ci/run`` in a clean clone of 047f9b7, with ``make lowpower-ci``)
+passed in 869 s.
+
 1.2C against 1.2L
 -----------------
 

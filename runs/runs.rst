@@ -39,6 +39,7 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-23-compact-part-2``    c5b5468  1.0-1.2C PASS, --release      +0.171 (s/o)    0    +0.088 (s/o)      0           0               1401698
 ``2026-12-24-low-power``         99c897d  1.2L global route, 4 seeds    +0.35 to +0.52  0    +0.055 to +0.070  0, 0, 0, 0  --              1376548 to 1384084
 ``2026-12-24-low-power``         99c897d  1.2L SIGNOFF PASS, --record   +0.266 (s/o)    0    +0.082 (s/o)      0           0               1385308
+``2026-12-24-low-power``         72b33df  1.0-1.2L PASS, --release      +0.266 (s/o)    0    +0.082 (s/o)      0           0               1385308
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,

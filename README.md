@@ -30,6 +30,7 @@ then 1.1, then 1.2.
 | 1.1 | b398605 | 6294f16 (figures in b99c41b), SIGNOFF PASS (`runs/2026-12-23-release-1-1.rst`) | b398605, SIGNOFF PASS for 1.0 and 1.1 | `E_MIN` and spare cells, as a change on the 1.0 layout |
 | 1.2 | 2289fe5 | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | 2289fe5, SIGNOFF PASS for 1.0, 1.1 and 1.2 | `ID` register from the spares, a metal-only change of the 1.1 layout |
 | 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
+| 1.2L | 72b33df | 99c897d (figures in 9b31f91), SIGNOFF PASS (`runs/2026-12-24-low-power.rst`) | 72b33df, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C and 1.2L | 1.2C with less power: clock gates on conditional banks and a tree with full leaves |
 
 Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
@@ -114,7 +115,11 @@ adds the goal of at most 36.0 mW on the workload at typical. The record run
 passed) with 33.331 mW against 38.686 mW for 1.2C, setup +0.266 ns, hold
 +0.082 ns at fast, `core_clk` skew 0.199 ns. Its run record is
 `runs/2026-12-24-low-power.rst`. The final DEF has sha256 b20499cf..., which
-`make lowpower` checks.
+`make lowpower` checks. The release run, `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of 72b33df with an empty build folder, ended in **SIGNOFF
+PASS** for 1.0 (30 passed), 1.1, 1.2, 1.2C and 1.2L (31 passed each), rebuilt
+all five layouts to their records and passed every project check, in 81
+minutes.
 
 Where the power was taken out:
 
