@@ -36,7 +36,7 @@ Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
 layout from synthesis of the 1.2 sources with its own settings, stages and
 make include in `compact/` and its build folder `build/compact` (see
-"Release 1.2C" below). `make signoff` signs off 1.0, 1.1, 1.2 and then 1.2C.
+"Release 1.2C" below).
 
 ![Release 1.2C, routed](runs/compact_part_2_small.png)
 
