@@ -374,4 +374,5 @@ include eco/eco.mk
 include eco/metal.mk
 include compact/compact.mk
 include lowpower/lowpower.mk
+include deep/deep.mk
 endif
