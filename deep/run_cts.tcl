@@ -9,6 +9,15 @@ source deep/sram_clocks.tcl
 load_stage spares
 
 # Build the register tree of 1.2L without the SRAMs, then clock each SRAM at its planned offset
+# The tree of 1.2L has no bound on skew, because with one the builder balanced the SRAM clock pins
+# with the registers. With the SRAMs off the tree the bound of 1.x serves again: unbounded, the
+# register skew of the first 1.3 layout was 0.346 ns at slow against the target of 0.30 ns.
+rename clock_tree_synthesis unbounded_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+    set ::tree_options {}
+    run_hook clock_tree
+    unbounded_clock_tree_synthesis {*}$args {*}$::tree_options
+}
 detach_sram_clocks
 source lowpower/cts.tcl
 estimate_parasitics -placement

@@ -13,6 +13,8 @@ read_extracted_parasitics $build_dir/route
 read_tree_constraints
 
 keep_port_buffers 0
+source deep/sram_clocks.tcl
+tune_clocks
 
 source flow/eco.tcl
 keep_port_buffers 0

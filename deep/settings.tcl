@@ -62,6 +62,9 @@ set sram_clock_buffer sg13g2_buf_8
 # this much delay (ns) at the slow corner
 set sram_clock_reach 900.0
 set sram_clock_wire_delay 0.0002
+# The closure stage makes the leaf buffers of registers later than this after the earliest register
+# stronger (ns, at the slow corner); the target for the skew is 0.30 ns
+set clock_skew_target 0.27
 
 # Global routing
 # Even so the routing cells at the north-west corner of queue bank 1 hold only 17 vertical tracks,
