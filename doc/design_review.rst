@@ -16,7 +16,8 @@ the 1.2 function as a new layout at 65% starting utilization. Cases R10-1 to
 R10-4 come from reading the first part of 1.2C. Cases R11-1 to R11-3 come
 from reading the second part of 1.2C, and R12-1 to R12-4 from a review of the
 plan of release 1.2L, which takes power out of 1.2C with the same function,
-outline and pins. Each row gives
+outline and pins. Cases R13-1 to R13-5 come from a review of the plan of
+release 1.3, the deep-ring derivative with rings of 32 frames. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The results of
 those runs are in the README and in ``runs/``.
@@ -275,3 +276,28 @@ those runs are in the README and in ``runs/``.
      - minor
      - The change is made in the queue banks alone and counted alone. Its real saving is about 0.03 mW. Because sign-off's power analysis takes the SRAM enable pins as independent, it credits the change with 2.3 mW, which the run record and the README give apart.
      - ``lowpower-power`` (SRAM clock power under independent pins and under the measured joint states), 1.2L run record
+   * - R13-1
+     - The random streams of the 1.2L side-by-side harness deliver short frames about twice as fast as the block consumes them, so the 1.2L ring would fill at 16 closed frames, its ``ready`` would fall while the 1.3 ring still takes words, and every later output would differ. A bound on the skew between streams bounds neither the ring's fill nor the time-out.
+     - serious
+     - The stimulus keeps each stream at most 14 frames ahead of the decision words that have left for its own frames and no stream more than 3000 cycles behind another, the harness checks both bounds every cycle, and ``ready`` stays among the compared outputs. Bench runs that leave the 1.2L envelope (``smoke``, ``cases``, ``queue``, ``errors``, ``outage``) must part first at a ``ready`` that 1.2L holds low.
+     - ``deep-side-by-side`` (6 bench runs in full, 20 random seeds) and ``deep-side-by-side-probe`` (an inverted decision word, ID reads compared, both bounds raised), in CI
+   * - R13-2
+     - The ``outage`` run compares the first drop with ``LOSS_TIMEOUT`` from the RTL package, so a wrong time-out passes the locked and the patched bench alike, and a check that expects ``outage`` to fail on 1.3 would always fail. The same weakness holds for 1.x.
+     - serious
+     - The patched ``outage`` case compares the first drop with 6144 cycles typed in from the specification, and exactly (6144 cycles and 7 of pipeline), so a time-out one cycle short fails. The difference check expects exactly ``errors`` and ``config`` to fail on 1.3. The weakness of the locked bench is listed in the README for 1.x.
+     - ``deep-locked-bench-diff`` (the locked bench on 1.3), ``deep-mutant-copies`` (a copy with the time-out at 6143 fails the patched bench), the bench check of the 1.3 record run
+   * - R13-3
+     - The cell area left out the doubled slot registers, so the core and die were about 3% too small in the plan.
+     - serious
+     - The estimate is 0.72 mm2 of cells, a core of about 2.45 mm2 and a die of about 2.52 mm2. The chip takes the die from the 1.3 floorplan check, and the die-area goal of the derivative's configuration is the built die.
+     - Floorplan check of ``deep-checks`` (65.07%, die 1999.20 x 1260.00 um), the ``goals`` check of the 1.3 record run (``die_area_um2``)
+   * - R13-4
+     - ``ready`` compares the 5-bit closed-slot count with the numbers 14, 15 and 16 in both ingest units, so rings built from the plan's list alone would still stop at 16 frames, and a 5-bit 32 is 0.
+     - serious
+     - The closed-slot counters have ``$clog2(SLOTS + 1)`` bits (6 in 1.3), and the ring-full limits are ``SLOTS - 2``, ``SLOTS - 1`` and ``SLOTS`` in that width.
+     - The patched streams-ahead case of ``errors`` (31 frames ahead, a 32nd taken, a 33rd refused with ``ready`` low), ``deep-mutant-copies`` (a copy with rings of 16 frames fails it), ``deep-locked-bench-diff``
+   * - R13-5
+     - The SRAM input setup figures were misquoted: ``A_MEN`` and ``A_WEN`` need up to 0.97 ns of setup at slow, and ``A_DIN`` has a negative setup and a hold of 0.41 to 1.05 ns.
+     - minor
+     - The figures are corrected. The conclusion stands, because every cluster SRAM input comes from a register with no port in the path, and the cluster SRAMs are clocked 0.70 ns early by plan.
+     - Setup and hold of the 1.3 record run in both modes, the SRAM paths in the 1.3 run record

@@ -12,7 +12,8 @@ synth = "build/deep/synth/vertex_selector.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Ports and the pin order of each edge as the released 1.2L layout has them
+# Ports and the pin order of each edge as the released 1.2L layout has them. The 1.2L layout holds
+# the 512x64 cluster SRAMs, so their abstract is read beside the kit's cells for that layout.
 [frozen]
 start = "build/lowpower/final/vertex_selector.def"
 keep = ["ports", "pin_order"]
@@ -32,7 +33,7 @@ name = "shift"
 sdc = ["constraints/vertex_selector.shift.sdc"]
 
 [platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"]
 
 # SRAM macros
 [[macro]]
