@@ -333,6 +333,12 @@ deep-checks: deep-layout
 	done
 	@echo "== SRAM clock offsets, 1.3"
 	@$(MAKE) --no-print-directory deep-sram-offsets
+	@for corner in $(CLOCK_CORNERS); do \
+		echo "== SRAM paths $$corner, 1.3"; \
+		BUILD_DIR=$(DEEP_BUILD) PATH_CORNER=$$corner $(PNR_RUN) deep/sram_paths.tcl > $(DEEP_REPORTS)/sram_paths_$$corner.log 2>&1 \
+			|| { tail -5 $(DEEP_REPORTS)/sram_paths_$$corner.log; exit 1; }; \
+		cat $(DEEP_REPORTS)/sram_paths_$$corner.rpt; \
+	done
 	@grep -h '^Design area' $(DEEP_REPORTS)/eco_area.rpt | sed 's/^/Final utilization, closure stage: /'
 	@$(MAKE) --no-print-directory deep-check-spares
 	@$(MAKE) --no-print-directory deep-antenna-strict
