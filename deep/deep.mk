@@ -260,7 +260,7 @@ deep-check-views: deep-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(DEEP_REPORTS)/check_views.log; exit $$status
 
 # The routed derivative, checked against the layout of its record run
-DEEP_FINAL_SHA ?=
+DEEP_FINAL_SHA ?= 2a4be329eb525979a470103b9cbcd8c9600e0b6f0bd8b5c72f7c66ad05641083
 
 deep-final-check: deep-eco
 	@echo "== 1.3 layout"
@@ -423,3 +423,12 @@ deep-copy-probe:
 ci: deep-ci
 
 include tests/deep/deep_tests.mk
+
+# Pin coordinates and spare groups of the routed derivative for the integration notes
+.PHONY: deep-pin-table deep-spare-table
+
+deep-pin-table: deep-eco
+	$(PYTHON) scripts/pin_table.py $(DEEP_DEF) doc/pins_1_3.rst --release 1.3 --order 1.2L
+
+deep-spare-table: deep-eco
+	$(PYTHON) scripts/spare_table.py $(DEEP_DEF) doc/spares_1_3.rst --release 1.3

@@ -676,3 +676,135 @@ again:
 - any metal fix, which must be planned on the routed 1.2L layout. The spare
   groups stand at the points of 1.2C with the same mix and names, but the
   wires around them are new.
+
+Release 1.3, the deep-ring derivative
+-------------------------------------
+
+Release 1.3 is 1.2L with rings twice as deep, for a chip whose three streams
+reach the block over paths that differ by up to 31 frames. It is a new layout
+in an outline of its own, signed off on its own (run record *Release 1.3,
+the deep-ring derivative*). Everything that this page says of 1.2L holds for
+1.3 unless this section says otherwise.
+
+Function and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three rings holds 32 frame slots, so a stream can run up to 31
+frames ahead of the others. Its ``ready`` is low when all 32 slots of its
+ring hold closed frames that have not been consumed. The stream-loss
+time-out is 6144 cycles (32 frame periods), so that a skew of 31 frames at
+the nominal frame period of 5952 cycles does not reach it. ``ID`` (0x3C)
+reads 0x0000_0103, so software can tell the ring depth from it. The register
+map, the latencies (9 cycles in the lane, 175 to the decision word), the pair
+rate and the counters are those of 1.2L.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+==========================================  ===============================
+Item                                        1.3
+==========================================  ===============================
+Die                                         1999.20 x 1260.00 um,
+                                            2,518,992 um2
+Core, 4123 sites by 327 rows                1979.04 x 1236.06 um
+Starting utilization, flops at scan area    65.07%
+Utilization with the tree and repair        69%
+Cluster SRAMs                               1024x64, 784.48 x 336.46 um
+==========================================  ===============================
+
+The cluster SRAMs stand in the north-west and south-west corners, the track
+SRAMs on the north edge and the queue banks in the south-east corner, 120 um
+in from the east edge (40 um in 1.2C and 1.2L). Every interface keeps its
+edge, pin layer and the order of its pins from the 1.2L layout, spread over
+the new edges:
+
+=====  ==========  ===========================
+Edge   Pins        Stretch of the edge (um)
+=====  ==========  ===========================
+West   134         y 376.11 to 878.85
+North  43          x 1720.56 to 1982.64
+East   83          y 145.95 to 214.83
+South  104         x 815.76 to 1062.96
+=====  ==========  ===========================
+
+*Vertex selector 1.3 pin coordinates* lists every pin with its layer and the
+centre of its shape.
+
+Power
+~~~~~
+
+The TopMetal1 straps keep the width and pitch of 1.x and move their offset:
+``VSS`` at x = 75.58 + 75k um and ``VDD`` 37.5 um east of each, 26 of each
+net. Every row piece lies under at least as many ``VSS`` as ``VDD`` straps.
+With your TopMetal2 straps 100 um apart for each net, the block has 300
+``VDD`` and 312 ``VSS`` feed points, which ``make deep-feed-points`` writes
+into the derivative's sign-off configuration. At those points and the
+workload's power the block drops 1.72 mV (0.14%) on ``VDD`` and 1.66 mV
+(0.14%) on ``VSS``. The sustained-frame workload gives 35.6 mW at the typical
+corner on sign-off's model, against 33.3 mW for 1.2L.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The 1024x64 gives its read data 7.27 to 7.58 ns after the clock at the slow
+corner, which an 8.317 ns cycle cannot hold with the read-data register at
+the macro pins. Each SRAM's clock pin is therefore driven by a buffer of its
+own from the register tree, at a planned offset ahead of the registers' mean
+arrival. No SRAM path has a multicycle or false path.
+
+==================  =========  ===========================  ===========================
+SRAMs               Planned    Slow, ahead of 1.582 ns      Fast, ahead of 0.659 ns
+==================  =========  ===========================  ===========================
+Cluster halves 0/1  0.70 ns    0.671 / 0.705 ns             0.282 / 0.292 ns
+Track arms 0/1      0.40 ns    0.407 / 0.418 ns             0.158 / 0.168 ns
+Queue banks 0/1     0.30 ns    0.369 / 0.214 ns             0.144 / 0.038 ns
+==================  =========  ===========================  ===========================
+
+The offsets are planned at the slow corner and held there within 0.10 ns
+(``make deep-sram-offsets``). At the fast corner every arrival is shorter,
+so the offsets shrink with them. Balance your tree to these insertion delays
+of 1.3, from ``make deep-checks`` (``scripts/clock_latency.tcl``, one corner
+a session):
+
+==============  ======  ===========================  =========  ===========================
+Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
+==============  ======  ===========================  =========  ===========================
+``core_clk``    slow    1.496 / 1.582 / 1.755        0.258      0.877 / 1.118 / 1.368
+``core_clk``    fast    0.614 / 0.659 / 0.766        0.152      0.367 / 0.479 / 0.621
+``fabric_clk``  slow    1.191 / 1.214 / 1.236        0.046      none
+``fabric_clk``  fast    0.484 / 0.506 / 0.515        0.031      none
+==============  ======  ===========================  =========  ===========================
+
+The budgets are those of 1.2. The merger's read request reaches the queue
+SRAMs' address pins at most 2.24 ns after the merger's 5.41 ns at the slow
+corner, within the 2.9 ns left.
+
+Spares
+~~~~~~
+
+1.3 has 67 spare groups of the 1.1 mix (670 spare cells, 1.94% of the logic
+cells) and 268 tie cells, placed by the rules of 1.2C for the new layout.
+*Vertex selector 1.3 spare groups* gives each group's place.
+
+Taking 1.3 in place of 1.2L
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must take again:
+
+- the outline, which grows from 1813.44 x 1142.82 um to 1999.20 x 1260.00
+  um, and the pin positions (the pin order is unchanged);
+- its TopMetal2 feed straps over the moved TopMetal1 straps (the feed points
+  of ``signoff/vertex_selector_deep.feeds.toml``);
+- the views of 1.3 (``make deep-layout`` writes them into
+  ``build/deep/final/`` and ``build/deep/views/``, with the same file names
+  as 1.2L), because the netlist, parasitics, timing arcs and insertion
+  delays are new, and the tree's balance to the insertion delays above;
+- the SRAM clock schedule above, which the chip's own timing of the block
+  must take from the views and not balance away;
+- the ring depth: a stream may now run 31 frames ahead, and the stream-loss
+  time-out is 6144 cycles, so a chip that watches for stream loss itself
+  must wait as long;
+- the ``ID`` value 0x0000_0103, which software reads to tell 1.3 from 1.2L;
+- the scan patterns, because the chains hold 953 flops a core chain and 524
+  on ``fabric_clk``;
+- any metal fix, which must be planned on the 1.3 spare groups.
