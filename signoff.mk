@@ -62,6 +62,7 @@ signoff: ci-flow layout own-checks
 	@$(MAKE) --no-print-directory metal
 	@$(MAKE) --no-print-directory compact
 	@$(MAKE) --no-print-directory lowpower
+	@$(MAKE) --no-print-directory deep
 
 # Worst paths by class from the last sign-off run
 path-classes:

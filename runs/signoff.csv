@@ -29,6 +29,21 @@ vertex_selector_compact,setup_slack_ns,0.171159
 vertex_selector_compact,synth_cells,32786
 vertex_selector_compact,timed_endpoints,35666
 vertex_selector_compact,wire_length_um,2.36427e+06
+vertex_selector_deep,bench_decision_latency,175
+vertex_selector_deep,bench_pair_rate,1000
+vertex_selector_deep,cell_area_um2,811338
+vertex_selector_deep,core_area_um2,2.44621e+06
+vertex_selector_deep,die_area_um2,2.51899e+06
+vertex_selector_deep,excepted_endpoints,25335
+vertex_selector_deep,exceptions,17
+vertex_selector_deep,hold_slack_ns,0.092289
+vertex_selector_deep,max_delays_ns,48.317
+vertex_selector_deep,period_ns,8.317
+vertex_selector_deep,power_mw,35.6223
+vertex_selector_deep,setup_slack_ns,0.139726
+vertex_selector_deep,synth_cells,34285
+vertex_selector_deep,timed_endpoints,39892
+vertex_selector_deep,wire_length_um,2.51812e+06
 vertex_selector_eco,bench_decision_latency,175
 vertex_selector_eco,bench_pair_rate,1000
 vertex_selector_eco,cell_area_um2,754821
