@@ -40,6 +40,8 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-24-low-power``         99c897d  1.2L global route, 4 seeds    +0.35 to +0.52  0    +0.055 to +0.070  0, 0, 0, 0  --              1376548 to 1384084
 ``2026-12-24-low-power``         99c897d  1.2L SIGNOFF PASS, --record   +0.266 (s/o)    0    +0.082 (s/o)      0           0               1385308
 ``2026-12-24-low-power``         72b33df  1.0-1.2L PASS, --release      +0.266 (s/o)    0    +0.082 (s/o)      0           0               1385308
+``2026-12-24-deep-rings``        41ec4bc  global route, four seeds      +0.28 to +0.58  0    +0.032 to +0.046  0, 1, 0, 0  --              1682222 to 1684581
+``2026-12-24-deep-rings``        41ec4bc  1.3 SIGNOFF PASS, --record    +0.140 (s/o)    0    +0.092 (s/o)      0           0               1685031
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
@@ -50,4 +52,5 @@ the first had gate copies that the view check could not prove. The 1.2 row
 is of the metal-only change on the 1.1 layout. The 1.2C rows are of the compact
 variant's own layout at 65% starting utilization, the range over the four
 seeds at 4 threads. The 1.2L rows are of the low-power variant in the 1.2C
-outline, its seeds at 3 threads.
+outline, its seeds at 3 threads. The 1.3 rows are of the deep-ring derivative
+in its own outline, its seeds at 3 threads.
