@@ -280,8 +280,8 @@ copy stops on a script that reads the settings twice or not at all.
 Open and unchecked
 ------------------
 
-- Global routing overflows by one track at placer seed 2 of four; six
-  placements and floorplans were tried (table above).
+- Global routing overflows by one track at placer seed 2 of four (the
+  trials are in the table above).
 - The SRAM offsets are planned and held at the slow corner; at the fast
   corner they are 0.04 to 0.29 ns. The queue banks' plan costs the merger path
   0.3 ns of setup, and bank 0's ``A_MEN`` is the worst setup path.

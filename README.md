@@ -31,6 +31,7 @@ then 1.1, then 1.2.
 | 1.2 | 2289fe5 | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | 2289fe5, SIGNOFF PASS for 1.0, 1.1 and 1.2 | `ID` register from the spares, a metal-only change of the 1.1 layout |
 | 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
 | 1.2L | 72b33df | 99c897d (figures in 9b31f91), SIGNOFF PASS (`runs/2026-12-24-low-power.rst`) | 72b33df, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C and 1.2L | 1.2C with less power: clock gates on conditional banks and a tree with full leaves |
+| 1.3 | 525f5b2 | 41ec4bc (figures in 525f5b2), SIGNOFF PASS (`runs/2026-12-24-deep-rings.rst`) | not yet run | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own |
 
 Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
@@ -48,6 +49,17 @@ signs off 1.0, 1.1, 1.2, 1.2C and then 1.2L.
 
 ![Release 1.2L, routed](runs/low_power_small.png)
 
+Release 1.3 is the deep-ring derivative of 1.2L: each of the three rings holds
+32 frames instead of 16, so that streams may run up to 31 frames apart, the
+cluster SRAMs are 1024x64 macros, the stream-loss time-out is 6144 cycles and
+`ID` reads 0x0000_0103. It comes from a fourth RTL patch
+(`deep/deep_rings.patch`) and a layout in an outline of its own at 65%
+starting utilization, with the SRAM clocks scheduled ahead of the registers,
+in `deep/` and `build/deep` (see "Release 1.3" below). `make signoff` signs
+off 1.0, 1.1, 1.2, 1.2C, 1.2L and then 1.3.
+
+![Release 1.3, routed](runs/deep_rings_small.png)
+
 The repository carries no tags, so the table names each release by its
 commit.
 The RTL of 1.0 is frozen at commit 3e55854, and 1.1 and 1.2 change it only
@@ -64,31 +76,33 @@ release did not measure again name the run that did. The 1.2C column is
 from the record `2026-12-23-compact-part-2` (record run on the working build
 of 62aaa0e), whose table compares it with 1.2 figure by figure. The 1.2L
 column is from the record `2026-12-24-low-power` (record run on the working
-build of 99c897d), which compares it with 1.2C.
+build of 99c897d), which compares it with 1.2C. The 1.3 column is from the
+record `2026-12-24-deep-rings` (record run on the working build of 41ec4bc),
+which compares it with 1.2L.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | 1.2L | Run, commit of 1.2 |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.266 ns | release 1.2, d22ef10 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | release 1.2, d22ef10 |
-| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.325 ns by the project check | release 1.2, d22ef10 |
-| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.076 ns setup | release 1.2, d22ef10 |
-| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
-| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
-| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (outputs equal to 1.2 in every cycle) | release 1.2, metal-lane-latency and eco-lane-latency |
-| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,098, spares apart | release 1.2, d22ef10 |
-| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | release 1.2, d22ef10 |
-| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | 2,072,435.5 um2, the outline and pins of 1.2C | release 1.2, d22ef10 |
-| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | -- (a new layout) | release 1.2, d22ef10 |
-| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.03% at the floorplan | release 1.0, b004b66 |
-| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | as stated | release 1.2, d22ef10 |
-| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | 0 at four seeds | release 1.2, d22ef10 |
-| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
-| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | 0.25% (VSS), 0.14% (VDD) | release 1.2, d22ef10 |
-| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | 0.199 ns (0.202 ns by the project's script), target <= 0.30 ns | release 1.2, d22ef10 |
-| Antennas, sign-off check | no violation | none | none | none | none | none | release 1.2, d22ef10 |
-| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | 0 markers | release 1.2, metal- and eco-antenna-strict |
-| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
-| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | 33.3 mW (goal <= 36.0), 37.1 mW with the queue SRAMs' measured states | release 1.2, d22ef10 |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | 1.2L | 1.3 | Run, commit of 1.2 |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.266 ns | +0.140 ns | release 1.2, d22ef10 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | +0.092 ns (fast) | release 1.2, d22ef10 |
+| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.325 ns by the project check | 2.237 ns by the project check | release 1.2, d22ef10 |
+| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.076 ns setup | +2.514 ns setup | release 1.2, d22ef10 |
+| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
+| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
+| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (outputs equal to 1.2 in every cycle) | not measured again (outputs equal to 1.2L in every cycle within the 1.2L envelope) | release 1.2, metal-lane-latency and eco-lane-latency |
+| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,098, spares apart | 32,775, spares apart | release 1.2, d22ef10 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.9%) in 67 groups, 268 ties | release 1.2, d22ef10 |
+| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | 2,072,435.5 um2, the outline and pins of 1.2C | 2,518,992 um2 (goal <= 2,518,993), an outline of its own | release 1.2, d22ef10 |
+| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | -- (a new layout) | -- (a new layout) | release 1.2, d22ef10 |
+| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.03% at the floorplan | 65.07% at the floorplan | release 1.0, b004b66 |
+| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | as stated | as stated | release 1.2, d22ef10 |
+| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | 0 at four seeds | 0 at seeds 1, 3 and 4, 1 track at seed 2 (open) | release 1.2, d22ef10 |
+| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
+| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | 0.25% (VSS), 0.14% (VDD) | 0.14% (VSS), 0.14% (VDD) | release 1.2, d22ef10 |
+| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | 0.199 ns (0.202 ns by the project's script), target <= 0.30 ns | 0.260 ns (0.258 ns by the project's script), target <= 0.30 ns | release 1.2, d22ef10 |
+| Antennas, sign-off check | no violation | none | none | none | none | none | none | release 1.2, d22ef10 |
+| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | 0 markers | 0 markers | release 1.2, metal- and eco-antenna-strict |
+| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
+| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | 33.3 mW (goal <= 36.0), 37.1 mW with the queue SRAMs' measured states | 35.6 mW (no goal), 39.4 mW with the queue SRAMs' measured states | release 1.2, d22ef10 |
 
 The starting utilization is 53.1% as the floorplan builds it, after the scan
 swap: the outline was set at 53% for the settings' 328 rows, and the floorplan
@@ -104,6 +118,53 @@ command's bench leaves out because that bench must reach nothing inside the
 design. `make lane-latency` runs it in CI.
 
 The block is one level, so no flat timing across a hierarchy is needed.
+
+## Release 1.3
+
+Release 1.3 is signed off with `signoff/vertex_selector_deep.toml`, which
+includes the derivative's locked limits (those of 1.2L without its outline)
+and its own feed points, keeps ports and pin order against the 1.2L final
+DEF, and carries the die-area goal of the built outline (at most
+2,518,993 um2). The record run (working build at 41ec4bc, figures in 525f5b2)
+ended in **SIGNOFF PASS** (30 passed) with setup +0.140 ns at slow, hold
++0.092 ns at fast, `core_clk` skew 0.260 ns and 35.622 mW. Its run record is
+`runs/2026-12-24-deep-rings.rst`. The final DEF has sha256 2a4be329...,
+which `make deep` checks. The release run has not been run yet.
+
+What 1.3 changes and how it is shown:
+
+- Function. Rings of 32 slots whose closed-slot counts and ring-full limits
+  follow the slot count, the 6144-cycle time-out and `ID` 0x0000_0103, from
+  the patch. The patched testbench changes only the streams-ahead case, the
+  `outage` case (6144 typed in, judged to the cycle) and the `ID` reads. In
+  CI, the locked 1.2L bench on the 1.3 RTL fails exactly its `errors` and
+  `config` runs (`make deep-locked-bench-diff`), copies with a 6143-cycle
+  time-out and with 16-frame rings fail the patched bench (`make
+  deep-mutant-copies`), and 1.2L and 1.3 run side by side on random streams
+  held within 14 frames and 3000 cycles, every output compared in every
+  cycle (`make deep-side-by-side` and its probes).
+- SRAM read path. The read-data registers stay at the macro pins, and each
+  SRAM's clock comes from a buffer of its own, scheduled ahead of the
+  registers by plan: 0.70 ns for the cluster SRAMs, 0.40 ns for the track
+  SRAMs and 0.30 ns for the queue banks, held within 0.10 ns at slow. No SRAM
+  path has a multicycle or false path. The cluster read paths keep +0.68 ns
+  at slow.
+- Outline. Die 1999.20 x 1260.00 um (2,518,992 um2) at 65.07% starting
+  utilization. The queue banks stand 120 um from the east edge, and the
+  straps' offset keeps every row piece under as many `VSS` as `VDD` straps,
+  which brings the `VSS` drop to 0.14%, that of `VDD`.
+
+Open:
+
+- Global routing overflows by one track at placer seed 2 of four, at the
+  north-west corner of queue bank 1. The trials are in the run record; the
+  built floorplan leaves 0 at seeds 1, 3 and 4.
+- The SRAM offsets are planned at the slow corner. The queue banks' plan
+  makes `merger_read` to bank 0's `A_MEN` the worst setup path (+0.140 ns).
+- Four mutants survive the patched bench, so the mutant check passes with no
+  margin (26 of 30).
+- As in 1.x: metal density, the SRAMs' insides and the scan capture cycle
+  are not checked.
 
 ## Release 1.2L
 
@@ -322,6 +383,12 @@ inside of the SRAMs (black boxes for DRC and LVS), and the scan capture cycle
 in simulation (only shift is simulated, capture is timed). Nothing is open in
 the sign-off command, so `signoff/pending` does not exist.
 
+Found later and open for every 1.x release (1.0 to 1.2L): the locked
+testbench takes the stream-loss time-out from the RTL package and accepts a
+first drop up to 64 cycles after it, so a wrong time-out passes it. A 1.3
+copy with the time-out at 6143 cycles passed it. The 1.3 bench compares with
+the specification's 6144 cycles.
+
 ## Using the repository
 
 You need this machine kind's installed tools: the synthesis, layout,
@@ -333,10 +400,10 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`), and the 1.2L sources' checks, the side-by-side and counter wrap runs against 1.2 with their probes and the RTL equivalence (`make lowpower-ci`) |
+| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`), the 1.2L sources' checks, the side-by-side and counter wrap runs against 1.2 with their probes and the RTL equivalence (`make lowpower-ci`), and the 1.3 sources' checks, its feed points, the locked-bench difference check, the mutant copies and the side-by-side run against 1.2L with its probes (`make deep-ci`) |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`), 1.2C (`make compact`) and 1.2L (`make lowpower`) |
+| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`), 1.2C (`make compact`), 1.2L (`make lowpower`) and 1.3 (`make deep`) |
 | `make eco` | The 1.1 change: patched sources, synthesis, netlist difference, layout change, GDS, picture, sign-off, view check and the project's checks on 1.1 |
 | `make metal` | The 1.2 change: sources with both patches, synthesis, the check of the 1.1 start, connections and wire cuts, routing, GDS, picture, sign-off, view check, the project's checks on 1.2 and the frozen table's check |
 | `make eco-antenna-strict`, `make metal-antenna-strict`, `make eco-lane-latency`, `make metal-lane-latency` | The stricter antenna deck and the lane latency checker on 1.1 and 1.2 |
@@ -354,6 +421,9 @@ tool runs each step.
 | `make lowpower` | The low-power variant 1.2L: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2C and the project's checks on 1.2L |
 | `make lowpower-ci`, `make lowpower-side-by-side`, `make lowpower-counter-wrap`, `make lowpower-rtl-equiv` | What CI runs of 1.2L, and each of its runs against 1.2. The `-probe` targets of the side-by-side and counter wrap runs must fail on a broken copy and run in CI; `make lowpower-rtl-equiv-probe` was run by hand |
 | `make lowpower-eco`, `make lowpower-route-margin`, `make lowpower-checks`, `make lowpower-power` | The variant's stages to closure, its global routing from placer seeds 1 to 4, the project's checks, and the power by unit, kind, tree level and gate of 1.2C and 1.2L |
+| `make deep` | The deep-ring derivative 1.3: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2L and the project's checks on 1.3 |
+| `make deep-ci`, `make deep-locked-bench-diff`, `make deep-mutant-copies`, `make deep-side-by-side`, `make deep-side-by-side-probe` | What CI runs of 1.3, and each of its checks against 1.2L |
+| `make deep-eco`, `make deep-route-margin`, `make deep-checks`, `make deep-sram-offsets`, `make deep-power`, `make deep-feed-points`, `make deep-pin-table`, `make deep-spare-table` | The derivative's stages to closure, its global routing from placer seeds 1 to 4, the project's checks, the SRAM clock offsets against the plan, the power beside 1.2L, and its generated feed points, pin and spare documents |
 | `make metal-final` | The 1.1 and 1.2 layouts, and the check of the 1.2 final DEF against its record |
 | `make antenna-strict` | The kit's antenna deck in a stricter copy, on the final GDS |
 | `make feed-points` | The feed points of the IR analysis, written from the floorplan settings |
@@ -372,12 +442,13 @@ integration notes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking top-level testbench and the lane latency checker |
 | `model/` | Frame-level reference model and the case writer |
-| `tests/` | Model tests, generated cases, scan and reset checks, simulation models, the 1.2 and 1.2L side-by-side runs and the load-duty probe |
+| `tests/` | Model tests, generated cases, scan and reset checks, simulation models, the 1.2 and 1.2L side-by-side runs, the load-duty probe and the 1.3 checks against 1.2L |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
 | `eco/` | The 1.1 change (the patch, the netlist difference, the layout script, the spare groups) and the 1.2 change (the patch, the connections, the wire cuts, the routing script, the frozen-table generator), with their make rules |
 | `compact/` | The compact variant 1.2C: settings, stage scripts, pins in the 1.2 order, lane columns, the density strip round queue bank 1, spares, the merger hold step, the spare keep-outs of the route stage, placed timing, pictures and the congestion map, and its make rules |
 | `lowpower/` | The low-power variant 1.2L: the RTL patch, settings, the tree, global route, spare and closure stages, the port buffers, and its make rules |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.2C and 1.2L, locked limits, the generated feed points and frozen tables |
+| `deep/` | The deep-ring derivative 1.3: the RTL, testbench and document patch, settings, stage scripts, the SRAM clock schedule, the strap balance check, the copies of 1.x scripts with its settings, and its make rules |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.2C, 1.2L and 1.3, locked limits, the generated feed points and frozen tables |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
