@@ -21,8 +21,7 @@ layout change is the script `eco/run_eco.tcl` on the 1.0 database. Release
 spare cells, as a change of the metal layers alone on the routed 1.1 layout.
 Its sources are a second patch, `eco/id_register.patch`, applied after the
 first, and its layout change is `eco/id_register.edits` with
-`eco/metal_base.py` and `eco/run_metal.tcl`. `make signoff` signs off 1.0,
-then 1.1, then 1.2.
+`eco/metal_base.py` and `eco/run_metal.tcl`.
 
 | Release | Commit | Record run | Release run | Content |
 |---|---|---|---|---|
@@ -44,8 +43,7 @@ make include in `compact/` and its build folder `build/compact` (see
 Release 1.2L is 1.2C with less power: the same function, outline and pins,
 from a third RTL patch (`lowpower/low_power.patch`) that adds clock gates on
 conditional banks, and the 1.2C stages with a tree of their own, in
-`lowpower/` and `build/lowpower` (see "Release 1.2L" below). `make signoff`
-signs off 1.0, 1.1, 1.2, 1.2C and then 1.2L.
+`lowpower/` and `build/lowpower` (see "Release 1.2L" below).
 
 ![Release 1.2L, routed](runs/low_power_small.png)
 
