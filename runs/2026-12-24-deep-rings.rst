@@ -106,7 +106,12 @@ Built, cap 15% west of bank 1 (dropped)            0 / 1 / 0 / 0
 
 Seed 2 keeps one track of overflow in one routing cell, at the north-west
 corner of bank 1 or, with a lower cap, at the channel's east end. The built
-layout is seed 1 (the default).
+layout is seed 1 (the default). No seed overflowed between the cluster SRAMs,
+where the plan feared the veto's fan-in from both cluster macros and the track
+file. On the built layout the cluster ingest registers sit in front of their
+SRAMs between them (x 48 to 556 um, y 355 to 896 um for the middle 80%), and
+the veto's registers spread east of them (x 437 to 1690 um, y 541 to 726 um)
+towards the track file.
 
 Clock tree and the SRAM schedule
 --------------------------------
@@ -132,6 +137,12 @@ Bound 0.15 ns                                       0.324 ns (script)
 and stronger buffers on the late branch             0.332 ns (script)   dropped
 and the late leaves on earlier taps                 0.258 / 0.260 ns    built
 ==================================================  ==================  ============
+
+After the tree, on the placement's wire estimates at slow with the 5%
+derates, the stage read the registers' mean at 1.647 ns and the SRAMs 0.642
+and 0.656 ns (cluster), 0.416 and 0.412 ns (track) and 0.390 and 0.338 ns
+(queue) ahead of it, with setup at +0.471 ns and hold repaired to +0.031 ns
+before routing.
 
 SRAM clocks and paths at slow (``make deep-sram-offsets``, ``deep/sram_paths.tcl``
 on the final layout, the project's own timing with the functional
