@@ -176,6 +176,28 @@ and needed one round of repair. The final DEF has sha256
 2a4be329eb525979a470103b9cbcd8c9600e0b6f0bd8b5c72f7c66ad05641083, which
 ``make deep`` checks.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 525f5b2 with an
+empty build folder ran for 7650 s and rebuilt all six layouts to their
+records::
+
+    SIGNOFF PASS vertex_selector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_compact: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_lowpower: 31 passed; not applicable: rebuilt, levels, faults
+    PASS build/deep/final/vertex_selector.def is the 1.3 layout (sha256 2a4be329...)
+    SIGNOFF PASS vertex_selector_deep: 31 passed; not applicable: rebuilt, levels, faults
+    PASS every SRAM clock pin within 0.10 ns of its planned offset at the slow corner
+    PASS markers: 0 in build/deep/antenna/antenna.lyrdb over 31 rules
+
+Every project check passed; the two FAIL lines of the log are the spare
+check's probe on the routed 1.1 layout, which must fail. ``.ci/run`` on a
+clean clone of 525f5b2 passed in 1403 s while the release run shared the
+machine.
+
 Record run
 ----------
 

@@ -42,6 +42,7 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-24-low-power``         72b33df  1.0-1.2L PASS, --release      +0.266 (s/o)    0    +0.082 (s/o)      0           0               1385308
 ``2026-12-24-deep-rings``        41ec4bc  global route, four seeds      +0.28 to +0.58  0    +0.032 to +0.046  0, 1, 0, 0  --              1682222 to 1684581
 ``2026-12-24-deep-rings``        41ec4bc  1.3 SIGNOFF PASS, --record    +0.140 (s/o)    0    +0.092 (s/o)      0           0               1685031
+``2026-12-24-deep-rings``        525f5b2  1.0-1.3 PASS, --release       +0.140 (s/o)    0    +0.092 (s/o)      0           0               1685031
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,

@@ -30,7 +30,7 @@ first, and its layout change is `eco/id_register.edits` with
 | 1.2 | 2289fe5 | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | 2289fe5, SIGNOFF PASS for 1.0, 1.1 and 1.2 | `ID` register from the spares, a metal-only change of the 1.1 layout |
 | 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
 | 1.2L | 72b33df | 99c897d (figures in 9b31f91), SIGNOFF PASS (`runs/2026-12-24-low-power.rst`) | 72b33df, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C and 1.2L | 1.2C with less power: clock gates on conditional banks and a tree with full leaves |
-| 1.3 | 525f5b2 | 41ec4bc (figures in 525f5b2), SIGNOFF PASS (`runs/2026-12-24-deep-rings.rst`) | not yet run | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own |
+| 1.3 | 525f5b2 | 41ec4bc (figures in 525f5b2), SIGNOFF PASS (`runs/2026-12-24-deep-rings.rst`) | 525f5b2, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C, 1.2L and 1.3 | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own |
 
 Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
@@ -127,7 +127,11 @@ DEF, and carries the die-area goal of the built outline (at most
 ended in **SIGNOFF PASS** (30 passed) with setup +0.140 ns at slow, hold
 +0.092 ns at fast, `core_clk` skew 0.260 ns and 35.622 mW. Its run record is
 `runs/2026-12-24-deep-rings.rst`. The final DEF has sha256 2a4be329...,
-which `make deep` checks. The release run has not been run yet.
+which `make deep` checks. The release run, `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of 525f5b2 with an empty build folder, ended in **SIGNOFF
+PASS** for 1.0 (30 passed), 1.1, 1.2, 1.2C, 1.2L and 1.3 (31 passed each),
+rebuilt all six layouts to their records and passed every project check, in
+128 minutes.
 
 What 1.3 changes and how it is shown:
 
