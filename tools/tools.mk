@@ -5,6 +5,8 @@ THREADS ?= 8
 # Synthesis
 SYNTHESIS      ?= gatesyn
 SYNTHESIS_RUN   = $(SYNTHESIS) tools/synth.tcl
+# The fast grade's synthesis runs the copy of the script above that FAST_SYNTH_SCRIPT names
+FAST_SYNTHESIS_RUN = $(SYNTHESIS) tools/fast_synth.tcl
 
 # Place and route, with the OpenROAD command line
 PNR            ?= laypnr
