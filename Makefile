@@ -375,4 +375,5 @@ include eco/metal.mk
 include compact/compact.mk
 include lowpower/lowpower.mk
 include deep/deep.mk
+include fast/fast.mk
 endif
