@@ -376,4 +376,5 @@ include compact/compact.mk
 include lowpower/lowpower.mk
 include deep/deep.mk
 include fast/fast.mk
+include tests/survivors/survivors.mk
 endif
