@@ -239,20 +239,20 @@ $(FAST_VIEW_LAYOUT) &: $(FAST_BUILD)/stamps/views.hash
 fast-views: fast-eco
 	@$(MAKE) --no-print-directory $(FAST_VIEW_LIBS) $(FAST_VIEW_LAYOUT)
 
-# Views against the notes, the sign-off run of the grade and the 1.4 RTL; the outline is new, so
-# no earlier abstract is compared
+# Views against the notes, the sign-off run of the grade and the 1.4 RTL, with the abstract of 1.2L, whose
+# pins and obstructions the grade keeps
 fast-check-views: fast-views
 	@echo "== view check 1.4"
-	@$(MAKE) --no-print-directory $(FAST_SCRIPTS)/$(EQUIVALENCE_RUN)
+	@$(MAKE) --no-print-directory $(FAST_SCRIPTS)/$(EQUIVALENCE_RUN) $(LOWPOWER_VIEWS_DIR)/$(TOP).lef
 	@RTL_FILES="$(FAST_RTL)" $(PYTHON) scripts/check_views.py --views $(FAST_VIEWS_DIR) --notes doc/integration.rst \
-		--signoff $(FAST_VIEWS_SIGNOFF) --def $(FAST_DEF) \
+		--signoff $(FAST_VIEWS_SIGNOFF) --def $(FAST_DEF) --reference-lef $(LOWPOWER_VIEWS_DIR)/$(TOP).lef \
 		--kit-liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib --modes $(VIEW_MODES) --corners $(CORNERS) \
-		--equivalence $(FAST_SCRIPTS)/$(EQUIVALENCE_RUN) --build $(FAST_BUILD) --equivalence-log $(FAST_REPORTS)/check_views_equiv.log \
+		--constraints 'constraints/{top}_fast.{mode}.sdc' --equivalence $(FAST_SCRIPTS)/$(EQUIVALENCE_RUN) --build $(FAST_BUILD) --equivalence-log $(FAST_REPORTS)/check_views_equiv.log \
 		> $(FAST_REPORTS)/check_views.log 2>&1; \
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(FAST_REPORTS)/check_views.log; exit $$status
 
 # The routed grade, checked against the layout of its record run
-FAST_FINAL_SHA ?=
+FAST_FINAL_SHA ?= 545005867a42d862b45974c88645a9c4eedf4c7fbf46a7a85aafc73dc27aea2c
 
 fast-final-check: fast-eco
 	@echo "== 1.4 layout"

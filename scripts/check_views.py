@@ -532,7 +532,7 @@ def read_fact(facts, ports, row):
                 facts["load"][port] = float(row[3]) / 1000.0
 
 
-def check_timing(views, top, out, modes, corners, layout, tolerance, kit):
+def check_timing(views, top, out, modes, corners, layout, tolerance, kit, constraints_name):
     print("== timing views against the sign-off run")
     report_path = os.path.join(out, "report.json")
     if not os.path.exists(report_path):
@@ -547,7 +547,7 @@ def check_timing(views, top, out, modes, corners, layout, tolerance, kit):
 
     for mode in modes:
         constraints = os.path.join(views, f"{top}_{mode}.sdc")
-        known = inputs.get(f"constraints/{top}.{mode}.sdc")
+        known = inputs.get(constraints_name.format(top=top, mode=mode))
         if known != digest(constraints):
             fail(f"the sign-off run used other {mode} constraints than {constraints}")
         for corner in corners:
@@ -706,6 +706,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--tolerance", type=float, default=0.05, help="ns")
+    parser.add_argument("--constraints", default="constraints/{top}.{mode}.sdc",
+                        help="constraint file of each mode that the sign-off run read, with {top} and {mode}")
     parser.add_argument("--kit-liberty", required=True, help="folder of the cell Liberty files")
     parser.add_argument("--equivalence", help="equivalence hook, which takes a build folder")
     parser.add_argument("--build", help="build folder with the synthesis stages")
@@ -724,7 +726,7 @@ def main():
         check_reference(size, pins, obstructions, args.reference_lef)
     check_wiring(args.layout)
     check_timing(args.views, args.top, args.signoff, args.modes, args.corners, args.layout, args.tolerance,
-                 args.kit_liberty)
+                 args.kit_liberty, args.constraints)
     if args.equivalence:
         check_netlist(args.views, args.top, args.build, args.equivalence, args.equivalence_log)
     else:
