@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Survivor copies of the RTL
 
-"""Copy the RTL files of a design file into a folder, make one of the four mutants that outlived the
-1.3 testbench there, and list the copy in files.f. Every edit must match its text exactly as often
+"""Copy the RTL files of a design file into a folder, make one of the mutants that outlived the 1.3
+or 1.4 testbench there, and list the copy in files.f. Every edit must match its text exactly as often
 as expected."""
 
 import argparse
@@ -54,11 +54,42 @@ def release_unreset(folder):
          r'\1', 1)
 
 
+def unreset(path, register, source, anchor):
+    """Move a register out of its reset block into a block of its own on the same clock."""
+    edit(path, rf"^[ \t]*{register}\s*<= 1'b0;\n", '', 1)
+    edit(path, rf'^[ \t]*{register}\s*<= {source};\n', '', 1)
+    edit(path, rf'^([ \t]*{anchor})$',
+         '  always_ff @(posedge clk) begin\n'
+         f'    {register} <= {source};\n'
+         '  end\n\n'
+         r'\1', 1)
+
+
+def bound_unreset(folder):
+    """bound_valid of the veto without its reset."""
+    unreset(folder / 'vs_veto.sv', 'bound_valid', 'capture_valid', r'// Compare against every loaded track in one pass')
+
+
+def end_unreset(folder):
+    """stage8_end_valid of the lane without its reset."""
+    unreset(folder / 'vs_solver_lane.sv', 'stage8_end_valid', 'stage7_end_valid',
+            r'always_ff @\(posedge stage_clk\[8\]\) begin')
+
+
+def write_unreset(folder):
+    """write_enable0 of the track file without its reset."""
+    unreset(folder / 'vs_track_file.sv', 'write_enable0', 'capture_enable0',
+            r'always_ff @\(posedge clk\) begin\n\s*capture_index <= read_index;')
+
+
 MUTANTS = {
     'carry-stuck': carry_stuck,
     'overflow-stuck': overflow_stuck,
     'overflow-inverted': overflow_inverted,
     'release-unreset': release_unreset,
+    'bound-unreset': bound_unreset,
+    'end-unreset': end_unreset,
+    'write-unreset': write_unreset,
 }
 
 

@@ -20,7 +20,7 @@ from run_bench import kit_models  # noqa: E402
 from run_pair import write_deposit  # noqa: E402
 
 PASS_LINES = {'wrap': r'^WRAP PASS', 'overflow': r'^SURVIVOR PASS OVERFLOW', 'drops': r'^SURVIVOR PASS DROPS',
-              'reset': r'^SURVIVOR PASS RESET'}
+              'reset': r'^SURVIVOR PASS RESET', 'stale': r'^SURVIVOR PASS STALE'}
 FAILURE = re.compile(r'FAIL|%Error|: error:|^ERROR|^FATAL')
 SUMMARY = re.compile(r'(SURVIVOR FAIL \w+: \d+ errors|WRAP FAIL: \d+ counter values differ from the expected ones)')
 RUN_SECONDS = 600
@@ -34,7 +34,21 @@ def run(command):
         sys.exit(f'FAIL {" ".join(command)} exited with {result.returncode}')
 
 
-def wrap_files(out, rtl):
+def wrap_bench(out, period):
+    """A copy of the counter wrap bench that runs the core clock at the period of the release."""
+    source = TESTS / 'lowpower/counter_wrap_tb.sv'
+    line = re.compile(r'^(\s*real\s+core_period\s*=\s*)[0-9.]+;$', re.MULTILINE)
+    text = source.read_text()
+    found = len(line.findall(text))
+    if found != 1:
+        sys.exit(f'FAIL expected one core_period line in {source}, found {found}')
+    copy = out / source.name
+    copy.write_text(line.sub(rf'\g<1>{period};', text))
+    print(f'wrap bench copied with a core clock period of {period} ns into {copy}')
+    return copy
+
+
+def wrap_files(out, rtl, period):
     """Two prefixed copies of the same RTL under the side-by-side wrapper, and the counter presets."""
     design = out / 'wrap_design.json'
     design.write_text(json.dumps({'files': rtl}, indent=2) + '\n')
@@ -43,21 +57,28 @@ def wrap_files(out, rtl):
         run([sys.executable, str(TESTS / 'lowpower/prefix_copy.py'), str(design), prefix, str(folder)])
         files += (folder / 'files.f').read_text().split()
     write_deposit(out, [(out / 'ref', 'ref_', 'dut.u_ref'), (out / 'low', 'low_', 'dut.u_low')])
-    benches = [TESTS / 'lowpower' / name for name in
-               ['side_by_side.sv', 'random_stream.sv', 'ahb_source.sv', 'counter_wrap_tb.sv']]
+    benches = [TESTS / 'lowpower' / name for name in ['side_by_side.sv', 'random_stream.sv', 'ahb_source.sv']]
+    benches.append(wrap_bench(out, period))
     return files, [f'+incdir+{out}'], [str(path) for path in benches], 'counter_wrap_tb', []
 
 
-def case_files(test, rtl):
+def case_files(test, rtl, period):
     benches = [TESTS / 'lowpower/ahb_source.sv', HERE / 'survivor_stream.sv', HERE / 'survivor_cases_tb.sv']
-    return list(rtl), [], [str(path) for path in benches], 'survivor_cases_tb', [f'+test={test}']
+    plusargs = [f'+test={test}', f'+period_ns={period}']
+    return list(rtl), [], [str(path) for path in benches], 'survivor_cases_tb', plusargs
 
 
-def judge(test, log, returncode, pattern):
+def judge(test, log, returncode, pattern, period):
     """Return (as it must, message) for one run; pattern is None for a run that must pass."""
     if not log.is_file():
         return False, 'no log'
     lines = log.read_text(errors='replace').splitlines()
+
+    # Require the case bench to report the period it was given
+    if test != 'wrap':
+        clock = f'SURVIVOR {test} at a core clock period of {float(period):.3f} ns'
+        if not any(line.strip() == clock for line in lines):
+            return False, f'no line "{clock}" in the log'
     failures = [line.strip() for line in lines if FAILURE.search(line)]
     passed = any(re.search(PASS_LINES[test], line) for line in lines)
     last = (lines[-1:] or ['(empty log)'])[0].strip()
@@ -84,6 +105,7 @@ def main():
     parser.add_argument('--design', required=True, help='design file of the sources')
     parser.add_argument('--rtl-list', help='file list of a mutant copy, in place of the RTL of the design file')
     parser.add_argument('--out', required=True, help='build folder of this run')
+    parser.add_argument('--period', required=True, help='core clock period of the release in ns')
     parser.add_argument('--simulate', required=True, help='simulation hook: FILELIST TOP PLUSARGS...')
     parser.add_argument('--expect-fail', help='pattern of the failure lines of a run that must fail')
     parser.add_argument('--title', help='name of the run in its closing line')
@@ -102,17 +124,17 @@ def main():
 
     # File list of the test
     if args.test == 'wrap':
-        rtl_files, includes, benches, top, plusargs = wrap_files(out, rtl)
+        rtl_files, includes, benches, top, plusargs = wrap_files(out, rtl, args.period)
     else:
-        rtl_files, includes, benches, top, plusargs = case_files(args.test, rtl)
+        rtl_files, includes, benches, top, plusargs = case_files(args.test, rtl, args.period)
     models, macros = kit_models(rtl_files)
     files = (['-DFUNCTIONAL', f'+incdir+{TESTS / "lowpower"}'] + includes + rtl_files + [str(cell_model)] + models
              + benches)
     file_list = out / f'{args.test}.f'
     file_list.write_text('\n'.join(files) + '\n')
     title = args.title or args.test
-    print(f'{title}: {args.test} on {len(rtl)} RTL files from {Path(rtl[-1]).parent}, macros {" ".join(macros)}',
-          flush=True)
+    print(f'{title}: {args.test} on {len(rtl)} RTL files from {Path(rtl[-1]).parent} at {args.period} ns, '
+          f'macros {" ".join(macros)}', flush=True)
 
     # Run and judge
     log = out / f'{args.test}.log'
@@ -121,7 +143,7 @@ def main():
         try:
             result = subprocess.run([args.simulate, str(file_list), top] + plusargs, stdout=stream,
                                     stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
-            ok, message = judge(args.test, log, result.returncode, args.expect_fail)
+            ok, message = judge(args.test, log, result.returncode, args.expect_fail, args.period)
         except subprocess.TimeoutExpired:
             ok, message = False, f'no verdict within {RUN_SECONDS} s'
     print(f'{"PASS" if ok else "FAIL"} {title} ({time.monotonic() - start:.1f} s): {message}', flush=True)

@@ -568,13 +568,170 @@ module survivor_cases_tb;
     end
   endtask
 
+  // Stale state after a reset
+
+  // Count the resets that start while each of these control registers is set
+  bit          sample_resets = 1'b0;
+  int          resets_seen   = 0;
+  int          bound_set     = 0;
+  int          write_set     = 0;
+  int          end_set       = 0;
+
+  always @(negedge core_rst_n) begin
+    if (sample_resets) begin
+      resets_seen++;
+      bound_set += int'(dut.u_front_end.u_veto.bound_valid === 1'b1);
+      write_set += int'(dut.u_front_end.u_track_file.write_enable0 === 1'b1);
+      end_set += int'(dut.g_lane[0].u_lane.stage8_end_valid === 1'b1);
+    end
+  end
+
+  // Place the n-th cluster or track of a frame at one of 21 spots near the axis
+  function automatic logic [63:0] cluster_at(int spot, logic [7:0] tag);
+    return cluster_word(spot % 7 - 3, spot / 7 - 1, 100, 100, tag, 0);
+  endfunction
+
+  function automatic logic [39:0] track_at(int spot, bit arm, logic [7:0] tag);
+    return track_word(spot % 7 - 3, spot / 7 - 1, 100, arm, tag, 0);
+  endfunction
+
+  // Clusters on spots first0.. and first1.., and tracks on the spots of some of them
+  task automatic push_spots(int first0, int count0, int first1, int count1, int tracks0[$], int tracks1[$],
+                            logic [7:0] tag);
+    for (int index = 0; index < count0; index++)
+      u_cluster0.push(cluster_at(first0 + index, tag), index == count0 - 1);
+    for (int index = 0; index < count1; index++)
+      u_cluster1.push(cluster_at(first1 + index, tag), index == count1 - 1);
+    foreach (tracks0[index])
+      u_track.push(track_at(tracks0[index], 1'b0, tag), tracks1.size() == 0 && index == tracks0.size() - 1);
+    foreach (tracks1[index])
+      u_track.push(track_at(tracks1[index], 1'b1, tag), index == tracks1.size() - 1);
+    if (tracks0.size() + tracks1.size() == 0)
+      u_track.push(track_word(0, 0, 0, 0, tag, 1), 1'b1);
+  endtask
+
+  // Two frames whose tracks veto some of their clusters, or the same clusters without tracks. A track
+  // or cluster left over from the vetoed pair would change the count of the clean pair.
+  task automatic offer_spots(bit vetoed, output logic [15:0] words[2]);
+    logic [7:0] tag;
+    tag = take_tag();
+    if (vetoed)
+      push_spots(0, 6, 6, 4, '{0, 1, 2}, '{6}, tag);
+    else
+      push_spots(0, 6, 6, 4, '{}, '{}, tag);
+    words[0] = decision_word(tag, pairs_of(vetoed ? 6 : 10), 1'b0, 1'b0);
+    tag = take_tag();
+    if (vetoed)
+      push_spots(10, 4, 14, 2, '{10}, '{15}, tag);
+    else
+      push_spots(10, 4, 14, 2, '{}, '{}, tag);
+    words[1] = decision_word(tag, pairs_of(vetoed ? 4 : 6), 1'b0, 1'b0);
+  endtask
+
+  // Offer the vetoed frames, reset the core after some cycles, then check the clean frames
+  task automatic stale_case(bit stopped, int offset, string mode);
+    logic [15:0] words[2];
+    string       where;
+
+    decisions.delete();
+    expected.delete();
+    offer_spots(1'b1, words);
+    repeat (offset)
+      @(posedge core_clk);
+    if (stopped)
+      stopped_clock_reset();
+    else
+      functional_reset();
+
+    // Check the words that left before the reset
+    where = $sformatf("%s, reset %0d cycles after the vetoed frames were offered", mode, offset);
+    for (int index = 0; index < decisions.size() && index < 2; index++)
+      expected.push_back(words[index]);
+    void'(compare_decisions($sformatf("%s, before the reset", where)));
+
+    // Discard a frame on every stream, then send the clean frames
+    decisions.delete();
+    expected.delete();
+    push_frame(0, 0, 0, 0, take_tag());
+    offer_spots(1'b0, words);
+    expected.push_back(words[0]);
+    expected.push_back(words[1]);
+    wait_decisions(2, 3000);
+    if (streams_pending() > 0)
+      fail($sformatf("%s: %0d words still queued on the streams after the reset", where, streams_pending()));
+    void'(compare_decisions($sformatf("%s, after the reset", where)));
+    decisions.delete();
+    expected.delete();
+
+    // Start the next case from empty streams
+    if (streams_pending() > 0) begin
+      u_cluster0.flush();
+      u_cluster1.flush();
+      u_track.flush();
+      repeat (4)
+        @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_stale();
+    logic [15:0] words[2];
+    int          window;
+    int          errors_before;
+    longint      start;
+    string       mode;
+
+    test_name = "STALE";
+    power_up();
+    push_frame(0, 0, 0, 0, take_tag());
+
+    // Measure how long the vetoed frames take to leave without a reset
+    offer_spots(1'b1, words);
+    start = core_cycle;
+    expected.push_back(words[0]);
+    expected.push_back(words[1]);
+    while (decisions.size() < 2 && core_cycle - start < 3000)
+      @(posedge core_clk);
+    window = int'(core_cycle - start) + 2;
+    wait_decisions(2, 0);
+    void'(compare_decisions("vetoed frames without a reset"));
+    $display("STALE %0.1f ns: both decision words %0d cycles after the vetoed frames were offered", $realtime,
+             window - 2);
+
+    // Sweep the reset over every cycle of the two frames, in both modes
+    for (int pass = 0; pass < 2; pass++) begin
+      mode = pass == 0 ? "functional mode" : "test mode with the core clock stopped";
+      @(negedge core_clk);
+      test_mode = pass[0];
+      errors_before = errors;
+      resets_seen = 0;
+      bound_set = 0;
+      write_set = 0;
+      end_set = 0;
+      sample_resets = 1'b1;
+      for (int offset = 0; offset <= window; offset++)
+        stale_case(pass[0], offset, mode);
+      sample_resets = 1'b0;
+      $display("STALE %0.1f ns: %0d resets in %s, %0d errors; bound_valid set at %0d of them, write_enable0 at %0d, stage8_end_valid at %0d",
+               $realtime, resets_seen, mode, errors - errors_before, bound_set, write_set, end_set);
+      if (bound_set == 0 || write_set == 0 || end_set == 0)
+        fail($sformatf("%s: the sweep never reset the core while each control register was set", mode));
+      check_counter(REG_FRAMES, "FRAMES", 2);
+      check_counter(REG_DROPPED, "DROPPED", 0);
+      check_counter(REG_PAIRS, "PAIRS", pairs_of(10) + pairs_of(6));
+      check_counter(REG_CANDIDATES, "CANDIDATES", pairs_of(10) + pairs_of(6));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       $fatal(1, "SURVIVOR FAIL no +test= given");
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("SURVIVOR %s at a core clock period of %0.3f ns", test_name, core_period);
     case (test_name)
       "overflow": test_overflow();
       "drops":    test_drops();
       "reset":    test_reset();
+      "stale":    test_stale();
       default:    $fatal(1, "SURVIVOR FAIL unknown test %s", test_name);
     endcase
     if (errors > 0)
