@@ -52,7 +52,8 @@ lane-latency:
 own-checks: check-scan check-xprop check-bitslice check-floorplan
 
 # Build everything and run the whole sign-off, of 1.0, then of the 1.1 change on it and of the 1.2 change on that,
-# then of the compact variant 1.2C and of its low-power variant 1.2L
+# then of the compact variant 1.2C and of its low-power variant 1.2L, and last of 1.3 and 1.4 side by side, which
+# both start from 1.2L and share no build folder
 signoff: ci-flow layout own-checks
 	@echo "== sign-off"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
@@ -62,7 +63,15 @@ signoff: ci-flow layout own-checks
 	@$(MAKE) --no-print-directory metal
 	@$(MAKE) --no-print-directory compact
 	@$(MAKE) --no-print-directory lowpower
-	@$(MAKE) --no-print-directory deep
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "== 1.3 and 1.4 side by side, 1.3 in $(SIGNOFF_OUT)/deep.log"
+	@$(MAKE) --no-print-directory deep > $(SIGNOFF_OUT)/deep.log 2>&1 & deep=$$!; \
+	$(MAKE) --no-print-directory fast FAST_BASE_BUILT=1; fast_status=$$?; \
+	wait $$deep; deep_status=$$?; \
+	echo "== 1.3"; cat $(SIGNOFF_OUT)/deep.log; \
+	[ $$fast_status = 0 ] || echo "FAIL make fast ended with $$fast_status"; \
+	[ $$deep_status = 0 ] || echo "FAIL make deep ended with $$deep_status"; \
+	[ $$fast_status = 0 ] && [ $$deep_status = 0 ]
 
 # Worst paths by class from the last sign-off run
 path-classes:

@@ -112,7 +112,7 @@ FAST_CTS_INPUTS = $(FAST_SPARES) $(FAST_LATE_INPUTS) fast/run_cts.tcl deep/sram_
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
 FAST_GROUTE_INPUTS = $(FAST_CTS) $(FAST_LATE_INPUTS) fast/run_global_route.tcl flow/global_route.tcl
 FAST_ROUTE_INPUTS = $(FAST_GROUTE) $(FAST_LATE_INPUTS) fast/run_route.tcl compact/detail_route.tcl
-FAST_ECO_INPUTS = $(FAST_ROUTE) $(FAST_LATE_INPUTS) fast/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl
+FAST_ECO_INPUTS = $(FAST_ROUTE) $(FAST_LATE_INPUTS) fast/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl fast/sram_retune.tcl
 FAST_GDS_INPUTS = $(FAST_DEF) $(FAST_SETTINGS) flow/merge_gds.py
 
 $(eval $(call fast_stamp,floorplan,$(FAST_FLOORPLAN_INPUTS),$(PNR) -version))
@@ -153,9 +153,19 @@ $(FAST_GDS): $(FAST_BUILD)/stamps/gds.hash
 		-rd "sram_masters=$$(echo $$sram_masters)" > $(FAST_REPORTS)/gds.log 2>&1 || { tail -20 $(FAST_REPORTS)/gds.log; exit 1; }
 	@grep -E '^GDS: wrote' $(FAST_REPORTS)/gds.log
 
+# What the grade takes from 1.2L, when make signoff has just built and checked it. The grade then
+# touches none of the stamps of the earlier releases, so that it can run beside 1.3.
+.PHONY: fast-base-built
+
+fast-base-built:
+	@for file in $(LOWPOWER_DEF) $(LOWPOWER_PLAN_FILE) $(LOWPOWER_VIEWS_DIR)/$(TOP).lef $(LOWPOWER_DUTY)/load_duty.tsv \
+		$(LOWPOWER_SIGNOFF)/report.json; do \
+		[ -f $$file ] || { echo "FAIL $$file of 1.2L is missing"; exit 1; }; \
+	done
+
 # The stages in order, each after the 1.2L layout and the synthesis exist
 fast-floorplan:
-	@$(MAKE) --no-print-directory lowpower-final-check
+	@$(MAKE) --no-print-directory $(if $(FAST_BASE_BUILT),fast-base-built,lowpower-final-check)
 	@$(MAKE) --no-print-directory fast-synth
 	@$(MAKE) --no-print-directory $(FAST_FLOORPLAN)
 
@@ -163,7 +173,7 @@ fast-place: fast-floorplan
 	@$(MAKE) --no-print-directory $(FAST_PLACE)
 
 fast-spares: fast-place
-	@$(MAKE) --no-print-directory $(LOWPOWER_PLAN_FILE)
+	@$(MAKE) --no-print-directory $(if $(FAST_BASE_BUILT),fast-base-built,$(LOWPOWER_PLAN_FILE))
 	@$(MAKE) --no-print-directory $(FAST_SPARES)
 
 fast-cts: fast-spares
@@ -243,7 +253,8 @@ fast-views: fast-eco
 # pins and obstructions the grade keeps
 fast-check-views: fast-views
 	@echo "== view check 1.4"
-	@$(MAKE) --no-print-directory $(FAST_SCRIPTS)/$(EQUIVALENCE_RUN) $(LOWPOWER_VIEWS_DIR)/$(TOP).lef
+	@$(MAKE) --no-print-directory $(FAST_SCRIPTS)/$(EQUIVALENCE_RUN) \
+		$(if $(FAST_BASE_BUILT),fast-base-built,$(LOWPOWER_VIEWS_DIR)/$(TOP).lef)
 	@RTL_FILES="$(FAST_RTL)" $(PYTHON) scripts/check_views.py --views $(FAST_VIEWS_DIR) --notes doc/integration.rst \
 		--signoff $(FAST_VIEWS_SIGNOFF) --def $(FAST_DEF) --reference-lef $(LOWPOWER_VIEWS_DIR)/$(TOP).lef \
 		--kit-liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib --modes $(VIEW_MODES) --corners $(CORNERS) \
@@ -252,7 +263,7 @@ fast-check-views: fast-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(FAST_REPORTS)/check_views.log; exit $$status
 
 # The routed grade, checked against the layout of its record run
-FAST_FINAL_SHA ?= 545005867a42d862b45974c88645a9c4eedf4c7fbf46a7a85aafc73dc27aea2c
+FAST_FINAL_SHA ?= a034e1a53a9cf33e97f52c047b9819ff782457d56d4a958a74c062785edd3a75
 
 fast-final-check: fast-eco
 	@echo "== 1.4 layout"
@@ -343,7 +354,8 @@ fast-checks: fast-layout
 	@$(MAKE) --no-print-directory fast-antenna-strict
 
 # Power of 1.2L and 1.4 side by side, from the two sign-off runs
-fast-power: lowpower-load-duty
+fast-power:
+	@$(MAKE) --no-print-directory $(if $(FAST_BASE_BUILT),fast-base-built,lowpower-load-duty)
 	@echo "== power of 1.2L and 1.4"
 	@mkdir -p $(FAST_BUILD)/power
 	@$(PYTHON) scripts/power_breakdown.py --layout 1.2L $(LOWPOWER_SIGNOFF) $(LOWPOWER_DEF) \

@@ -17,4 +17,5 @@ source deep/sram_clocks.tcl
 tune_clocks
 
 source flow/eco.tcl
+source fast/sram_retune.tcl
 keep_port_buffers 0
