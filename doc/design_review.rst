@@ -17,7 +17,9 @@ R10-4 come from reading the first part of 1.2C. Cases R11-1 to R11-3 come
 from reading the second part of 1.2C, and R12-1 to R12-4 from a review of the
 plan of release 1.2L, which takes power out of 1.2C with the same function,
 outline and pins. Cases R13-1 to R13-5 come from a review of the plan of
-release 1.3, the deep-ring derivative with rings of 32 frames. Each row gives
+release 1.3, the deep-ring derivative with rings of 32 frames. Cases R14-1 to
+R14-4 come from reading release 1.3, and R15-1 to R15-5 from a review of the
+plan of release 1.4, the fast grade of 1.2L at 7.128 ns. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. The results of
 those runs are in the README and in ``runs/``.
@@ -301,3 +303,48 @@ those runs are in the README and in ``runs/``.
      - minor
      - The figures are corrected. The conclusion stands, because every cluster SRAM input comes from a register with no port in the path, and the cluster SRAMs are clocked 0.70 ns early by plan.
      - Setup and hold of the 1.3 record run in both modes, the SRAM paths in the 1.3 run record
+   * - R14-1
+     - The queue banks are clocked 0.30 ns ahead of the registers in 1.3, which makes ``merger_read`` to bank 0's ``A_MEN`` the worst setup path, and the settings say what the offset costs but not what it buys.
+     - minor
+     - The offset trades ``merger_read``'s setup at ``A_MEN`` and ``A_WEN`` against hold at ``A_ADDR`` and ``A_DIN``. Release 1.4 chooses its queue offset from both sides, at slow and at fast, and states the trade where it is set (``fast/settings.tcl``) and in the integration notes. 1.3 stays as released.
+     - Trial placement of 1.4 (SRAM paths at slow and fast), ``fast-checks`` (merger path and SRAM paths), 1.4 run record
+   * - R14-2
+     - The bit-slice stage takes each row's orientation from its place among all row pieces, so 1.3 removes the row pieces east of the queue banks rather than give the stage the orientation of each row.
+     - moderate
+     - The 1.4 placement stage reads the orientation of each row from the rows at its height (``fast/row_orients.tcl``) and stops on a height with no row or with rows that disagree. No row is removed in 1.4. 1.3 stays as released, with the reason in its record.
+     - ``fast-place`` (296 rows read from the rows), the bit-slice check of ``fast-checks``
+   * - R14-3
+     - Four mutants survive the patched 1.3 bench (a counter carry stuck at 0, two bits of ``entry_overflow`` in the decision FIFO, ``head_release`` of the track file without reset), and no test is shown to kill them.
+     - serious
+     - A test for each, in ``tests/survivors`` and in CI: the counter wrap run, drops behind long frames, and core resets with frames in flight (in test mode with the core clock stopped) catch three on 1.3 and on 1.4, and a stale-state reset sweep catches ``stage8_end_valid`` without reset, which survives the 1.4 bench. ``entry_overflow`` bit 6 stuck at 0 in the end-token branch is not caught: that entry is the head when its end token arrives and is read in the next cycle. It stays a listed miss, as do ``bound_valid`` and ``write_enable0`` of 1.4 without reset, which no reset that the specification allows can show. The reasons are reasoned, not proved.
+     - ``survivors-ci`` (each test passes on the real RTL and fails on its mutant copy, and each listed miss is checked still to pass)
+   * - R14-4
+     - One track of global routing overflow at one placer seed of 1.3, at the north-west corner of queue bank 1.
+     - minor
+     - None in 1.3; listed with its best figure. The 1.4 layout in the 1.2L outline has no overflow at four seeds.
+     - ``fast-route-margin`` (0 tracks at seeds 1 to 4)
+   * - R15-1
+     - The plan put the merger path at about +0.85 ns with the queue banks on time, without the hold cells that the early bank clock of 1.2L spares; with them the path takes 2.682 ns in the block against the grade's 2.494 ns.
+     - serious
+     - The queue offset is chosen from setup at ``A_MEN`` and ``A_WEN`` against hold at ``A_ADDR`` at slow and fast (0.45 ns), with hold cells only where repair needs them, and the merger path is reported with its hold cells against 2.494 ns by the project's check.
+     - Trial placement (SRAM paths), merger path check of ``fast-checks``, sign-off timing of 1.4
+   * - R15-2
+     - A tenth lane stage would free each neutral list a cycle later, so 1.2L and 1.4 would drift apart from frame to frame and a cycle-exact comparison would fail on correct RTL.
+     - serious
+     - The lane keeps nine stages. Stage 4 registers K_pt x Q and Q x K_m as two halves each, and stage 5 adds them before the momentum test and the first root bits, so every output keeps its cycle.
+     - ``fast-side-by-side`` (10 bench runs and 60 random seeds equal in every cycle, ID reads aside) and its probes, in CI
+   * - R15-3
+     - The locked ``outage`` window of 64 cycles passes any time-out from 3577 to 3641, so no probe could show an exact check.
+     - serious
+     - The patched ``outage`` case expects the first drop exactly 3591 cycles after the orphan frame closes (3584 typed in from the specification and 7 of pipeline).
+     - ``fast-mutant-copies`` (copies at 3583 and 3585 cycles and with ``ID`` 0x0000_0102 fail the patched bench), ``fast-locked-bench-diff``
+   * - R15-4
+     - The trial's exit at placed timing within 5% of the period would leave a lane stage about 0.7 ns short of +0.10 ns after layout.
+     - serious
+     - The trial ends when register-to-register paths have about +0.4 ns placed, with the SRAM clock offsets applied as clock latencies.
+     - Trial placement of 1.4 (+0.43 ns on the worst register path), 1.4 run record
+   * - R15-5
+     - The tree rules of 1.2L with the SRAM schedule gave 0.346 ns of skew in 1.3's first build, and a bound of 0.15 ns alone 0.324 ns.
+     - moderate
+     - The tree of 1.3 is the rule: SRAM clocks on their own buffers, a bound of 0.15 ns on the register tree, and the latest leaves on earlier taps in closure.
+     - ``core_clk`` skew of 1.4 by the sign-off command and by ``scripts/clock_latency.tcl``

@@ -191,6 +191,16 @@ fast-eco: fast-route
 fast-gds: fast-eco
 	@$(MAKE) --no-print-directory $(FAST_GDS)
 
+# Placed timing of the grade by unit and class, with each SRAM clocked at its planned offset, as the trial
+# judged the RTL
+.PHONY: fast-trial
+
+fast-trial: fast-place
+	@echo "== trial timing of the 1.4 placement"
+	@BUILD_DIR=$(FAST_BUILD) $(PNR_RUN) fast/trial_timing.tcl > $(FAST_REPORTS)/trial_place.log 2>&1 \
+		|| { tail -20 $(FAST_REPORTS)/trial_place.log; exit 1; }
+	@grep -E '^(Trial|FAIL)' $(FAST_REPORTS)/trial_place.log
+
 # Feed points: the grade keeps the outline and grid of 1.2L, so the committed feed points of 1.2L must
 # follow the grade's settings too
 .PHONY: check-fast-feed-points
@@ -321,7 +331,7 @@ fast-checks: fast-layout
 	@RTL_FILES="$(FAST_RTL)" $(FAST_SCRIPTS)/tests/xprop/check_xprop.sh $(FAST_NETLIST) $(FAST_BUILD)/checks/xprop 2>&1 \
 		| tee $(FAST_REPORTS)/check_xprop.log; exit $${PIPESTATUS[0]}
 	@echo "== floorplan checks on the routed layout, 1.4"
-	@CHECK_SETTINGS=fast/settings.tcl BUILD_DIR=$(FAST_BUILD) CHECK_DEF=$(FAST_DEF) \
+	@CHECK_SETTINGS=fast/check_settings.tcl BUILD_DIR=$(FAST_BUILD) CHECK_DEF=$(FAST_DEF) \
 		FLOORPLAN_DEF=$(FAST_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(LOWPOWER_DEF) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(FAST_REPORTS)/check_floorplan_final.log \
 		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}

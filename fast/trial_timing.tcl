@@ -106,6 +106,24 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 59] {
 }
 close $report
 
+# Worst setup slack into the registers of each lane stage
+set stage_worst [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 5.0] {
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[regexp {u_lane\.stage([0-9]+)_} $end -> number]} {
+        set slack [get_property $path_end slack]
+        if {![dict exists $stage_worst $number] || $slack < [dict get $stage_worst $number]} {
+            dict set stage_worst $number $slack
+        }
+    }
+}
+set stage_text {}
+foreach number [lsort -integer [dict keys $stage_worst]] {
+    lappend stage_text [format "%d %.3f" $number [dict get $stage_worst $number]]
+}
+puts "Trial timing $stage: worst slack into each lane stage [join $stage_text {, }] ns"
+
 # Worst slack from each SRAM's read data and into each group of its input pins, setup at slow and hold at fast
 proc worst {args} {
     set paths [find_timing_paths {*}$args -group_path_count 1]
