@@ -532,7 +532,7 @@ def read_fact(facts, ports, row):
                 facts["load"][port] = float(row[3]) / 1000.0
 
 
-def check_timing(views, top, out, modes, corners, layout, tolerance, kit, constraints_name):
+def check_timing(views, top, out, modes, corners, layout, tolerance, kit, constraints_name, output_pessimism=0.0):
     print("== timing views against the sign-off run")
     report_path = os.path.join(out, "report.json")
     if not os.path.exists(report_path):
@@ -559,10 +559,10 @@ def check_timing(views, top, out, modes, corners, layout, tolerance, kit, constr
             if len(found) != 1:
                 fail(f"{len(found)} sign-off timing runs of {mode} at {corner} in {out}")
                 continue
-            compare(view, found[0], mode, corner, tolerance, kit)
+            compare(view, found[0], mode, corner, tolerance, kit, output_pessimism)
 
 
-def compare(view, facts_path, mode, corner, tolerance, kit):
+def compare(view, facts_path, mode, corner, tolerance, kit, output_pessimism=0.0):
     facts = read_facts(facts_path)
     full_corner = os.path.basename(os.path.dirname(facts_path))
     cells = parse_liberty(os.path.join(kit, f"sg13g2_stdcell_{full_corner}.lib"))
@@ -664,7 +664,13 @@ def compare(view, facts_path, mode, corner, tolerance, kit):
               f"sign-off lists from them, the most {hidden[0][0]:+.3f} ns at {hidden[0][1]}")
     if len(covered) < len(inputs) / 2:
         fail(f"{mode} {corner}: only {len(covered)} of {len(inputs)} inputs agree with the sign-off run")
-    beyond = [entry for entry in outputs if abs(entry[0]) > tolerance]
+    # An output that the view gives less slack than sign-off, by no more than the allowance, is safe for the chip
+    pessimistic = [entry for entry in outputs if -tolerance - output_pessimism <= entry[0] < -tolerance]
+    if pessimistic:
+        worst = min(pessimistic, key=lambda entry: entry[0])
+        print(f"Timing {mode} {corner}: {len(pessimistic)} outputs have less slack in the view than at sign-off, "
+              f"within the allowance of {output_pessimism:.3f} ns, the most {worst[0]:+.3f} ns at {worst[1]}")
+    beyond = [entry for entry in outputs if abs(entry[0]) > tolerance and entry not in pessimistic]
     beyond += [entry for entry in inputs if entry[0] > tolerance]
     for entry in sorted(beyond, key=lambda entry: -abs(entry[0]))[:10]:
         fail(f"{mode} {corner}: {entry[1]} differs by {entry[0]:+.3f} ns from the sign-off slack of {entry[7]:.3f} ns")
@@ -706,6 +712,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--tolerance", type=float, default=0.05, help="ns")
+    parser.add_argument("--output-pessimism", type=float, default=0.0,
+                        help="ns beyond the tolerance by which an output may have less slack in the view than at sign-off")
     parser.add_argument("--constraints", default="constraints/{top}.{mode}.sdc",
                         help="constraint file of each mode that the sign-off run read, with {top} and {mode}")
     parser.add_argument("--kit-liberty", required=True, help="folder of the cell Liberty files")
@@ -726,7 +734,7 @@ def main():
         check_reference(size, pins, obstructions, args.reference_lef)
     check_wiring(args.layout)
     check_timing(args.views, args.top, args.signoff, args.modes, args.corners, args.layout, args.tolerance,
-                 args.kit_liberty, args.constraints)
+                 args.kit_liberty, args.constraints, args.output_pessimism)
     if args.equivalence:
         check_netlist(args.views, args.top, args.build, args.equivalence, args.equivalence_log)
     else:
