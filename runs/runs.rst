@@ -43,6 +43,11 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-24-deep-rings``        41ec4bc  global route, four seeds      +0.28 to +0.58  0    +0.032 to +0.046  0, 1, 0, 0  --              1682222 to 1684581
 ``2026-12-24-deep-rings``        41ec4bc  1.3 SIGNOFF PASS, --record    +0.140 (s/o)    0    +0.092 (s/o)      0           0               1685031
 ``2026-12-24-deep-rings``        525f5b2  1.0-1.3 PASS, --release       +0.140 (s/o)    0    +0.092 (s/o)      0           0               1685031
+``2026-12-25-fast-grade``        14be44c  1.4 trial, 1.2L sources       +0.030 (lane)   0    --                --          --              1333291
+``2026-12-25-fast-grade``        92e60f4  1.4 trial, built placement    +0.418          0    --                --          --              1350984
+``2026-12-25-fast-grade``        92e60f4  1.4 global route, 4 seeds     +0.17 to +0.28  0    +0.031 to +0.037  0, 0, 0, 0  --              1393010 to 1399842
+``2026-12-25-fast-grade``        77be97f  1.4 closure, first (dropped)  +0.144 (s/o)    0    +0.096 (s/o)      0           0               1407059
+``2026-12-25-fast-grade``        92e60f4  1.4 SIGNOFF PASS, --record    +0.142 (s/o)    0    +0.096 (s/o)      0           0               1407197
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
@@ -54,4 +59,9 @@ is of the metal-only change on the 1.1 layout. The 1.2C rows are of the compact
 variant's own layout at 65% starting utilization, the range over the four
 seeds at 4 threads. The 1.2L rows are of the low-power variant in the 1.2C
 outline, its seeds at 3 threads. The 1.3 rows are of the deep-ring derivative
-in its own outline, its seeds at 3 threads.
+in its own outline, its seeds at 3 threads. The 1.4 rows are of the fast grade at 7.128 ns in
+the 1.2L outline, its seeds at 3 threads. Its trial rows time the placement
+with each SRAM clocked at its planned offset; the first is the lane's worst
+path, since the flow itself, with ideal SRAM clocks, read -0.22 ns on the
+cluster read paths. The first closure missed the queue bank 1 clock plan by
+0.001 ns beyond the tolerance and was rebuilt.
