@@ -808,3 +808,121 @@ The chip must take again:
 - the scan patterns, because the chains hold 953 flops a core chain and 524
   on ``fabric_clk``;
 - any metal fix, which must be planned on the 1.3 spare groups.
+
+Release 1.4, the fast grade
+---------------------------
+
+Release 1.4 is 1.2L at 7.128 ns, for a chip whose cores run at 3.5 times the
+40.079 MHz experiment clock. It keeps the outline, pins, TopMetal1 straps and
+feed points of 1.2L, so that the chip can take either, and it is a new layout
+in that footprint, signed off on its own (run record *Release 1.4, the fast
+grade*). Everything that this page says of 1.2L holds for 1.4 unless this
+section says otherwise.
+
+Function and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is that of 1.2L in cycles: the register map, the 16-slot rings,
+the pair rate, 9 cycles in the lane and 175 to the decision word. A frame is
+224 cycles. The stream-loss time-out is 3584 cycles (16 frame periods), so
+that a skew of 15 frames at the nominal period (3360 cycles) does not reach
+it. In time it is 25.5 us, as the 3072 cycles of 1.2L are. ``ID`` (0x3C)
+reads 0x0000_0104.
+
+Timing
+~~~~~~
+
+==============================  ==================  ===================
+Item                            1.2L                1.4
+==============================  ==================  ===================
+``core_clk`` in ``func``        8.317 ns            7.128 ns
+Cluster streams                 3.74 ns             3.208 ns (45%)
+Track stream                    4.16 ns             3.564 ns (50%)
+Merger interface                5.41 ns             4.634 ns (65%)
+Scan ports of chains 0 to 6     4.16 ns             3.564 ns
+Bound of the crossings          8.317 ns            7.128 ns
+==============================  ==================  ===================
+
+The budgets count from the mean clock arrival at the registers, as in 1.x.
+AHB-Lite on ``fabric_clk`` (20 ns) and scan shift (40 ns) do not change. The
+constraints are ``constraints/vertex_selector_fast.func.sdc`` and
+``.shift.sdc``, and the views carry them. The merger's read request reaches
+the queue SRAMs' address pins at most 1.89 ns after the merger's 4.634 ns at
+the slow corner, hold cells included, within the 2.494 ns left.
+
+Each SRAM's clock pin is driven by a buffer of its own from the register
+tree, at a planned offset ahead of the registers' mean arrival, because the
+512x64 and 512x32 give their read data 6.42 to 6.56 ns after the clock at
+slow. No SRAM path has a multicycle or false path.
+
+==================  =======  ===========================  ===========================
+SRAMs               Planned  Slow, ahead of 1.692 ns      Fast, ahead of 0.701 ns
+==================  =======  ===========================  ===========================
+Cluster halves 0/1  0.90 ns  0.900 / 0.948 ns             0.361 / 0.405 ns
+Track arms 0/1      0.65 ns  0.622 / 0.707 ns             0.270 / 0.301 ns
+Queue banks 0/1     0.45 ns  0.388 / 0.459 ns             0.167 / 0.215 ns
+==================  =======  ===========================  ===========================
+
+The cluster and track offsets give their read paths the margin that their
+address, enable and data inputs can spare: on the trial placement the read
+paths had about +0.2 ns at the offsets of 1.3 and the enables more than
++1.5 ns. The queue banks' offset trades ``merger_read``'s setup at ``A_MEN``
+and ``A_WEN`` against hold at ``A_ADDR`` and ``A_DIN``. At 0.30 ns the
+trial had +0.62 ns of setup and +0.05 ns of hold into ``A_DIN``; 0.45 ns
+keeps both sides above +0.2 ns on the placement. On the final layout
+sign-off gives ``merger_read`` to bank 0 +0.142 ns of setup at slow, the
+block's worst, and the project's check +0.135 ns of hold at fast into the
+address pins. The offsets are planned at the slow corner and held there
+within 0.10 ns (``make fast-sram-offsets``). At the fast corner every arrival
+is shorter, so the offsets shrink with them.
+
+Balance your tree to these insertion delays of 1.4, from ``make fast-checks``
+(``scripts/clock_latency.tcl``, one corner a session):
+
+==============  ======  ===========================  =========  ===========================
+Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
+==============  ======  ===========================  =========  ===========================
+``core_clk``    slow    1.577 / 1.692 / 1.810        0.233      0.744 / 1.022 / 1.304
+``core_clk``    fast    0.642 / 0.701 / 0.735        0.093      0.296 / 0.414 / 0.534
+``fabric_clk``  slow    1.075 / 1.096 / 1.121        0.046      none
+``fabric_clk``  fast    0.436 / 0.452 / 0.459        0.023      none
+==============  ======  ===========================  =========  ===========================
+
+Power and spares
+~~~~~~~~~~~~~~~~
+
+The grid and the feed points are those of 1.2L (``signoff/vertex_selector_compact.feeds.toml``).
+At those points and the workload's power the block drops 1.80 mV (0.15%) on
+``VDD`` and 3.87 mV (0.32%) on ``VSS``. The sustained-frame workload at
+7.128 ns gives 39.2 mW at the typical corner on sign-off's model, against
+33.3 mW for 1.2L at 8.317 ns.
+
+1.4 has the 59 spare groups of 1.2L at the points of the 1.2C spare
+plan (590 spare cells, 1.75% of the logic cells, and 236 tie cells).
+*Vertex selector 1.4 spare groups* gives each group's place. Four spare
+inputs of groups g22, g36 and g47 are shut in by wires of the closure stage
+(``spare_g22_inv_0/A``, ``spare_g36_inv_0/A``, ``spare_g47_nand2_0/B`` and
+``spare_g47_nor2_0/B``), so a metal fix cannot use those four inputs without
+moving those wires first.
+
+Taking 1.4 in place of 1.2L
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pin positions and layers, the TopMetal1 straps and the feed
+points do not change, and the abstract keeps the pins and obstructions of
+1.2L (the view check compares them). The chip must take again:
+
+- the core clock at 7.128 ns and the port budgets above, in its own
+  constraints of the block;
+- the views of 1.4 (``make fast-layout`` writes them into
+  ``build/fast/final/`` and ``build/fast/views/``, with the same file names
+  as 1.2L), because the netlist, parasitics, timing arcs and insertion
+  delays are new, and the tree's balance to the insertion delays above;
+- the SRAM clock schedule above, which the chip's own timing of the block
+  must take from the views and not balance away;
+- the stream-loss time-out of 3584 cycles, where the chip watches for
+  stream loss itself;
+- the ``ID`` value 0x0000_0104, which software reads to tell 1.4 from 1.2L;
+- the scan patterns, because the chains hold 845 flops a core chain and 524
+  on ``fabric_clk``;
+- any metal fix, which must be planned on the 1.4 spare groups.

@@ -2,10 +2,11 @@
 
 The vertex selector is the neutral-pion vertex selector of a fixed-target kaon
 experiment's level-1 trigger ASIC, hardened as one flat macro in IHP SG13G2 at
-120.237 MHz. It takes calorimeter clusters and spectrometer tracks, removes the
-clusters that a track explains, pairs the remaining photons, solves each pair
-for a vertex on the beam axis, and queues the passing pairs and one decision
-word a frame for the level-1 decision merger. It has about 31,000 standard
+120.237 MHz, and as release 1.4 at 140.28 MHz. It takes calorimeter clusters
+and spectrometer tracks, removes the clusters that a track explains, pairs
+the remaining photons, solves each pair for a vertex on the beam axis, and
+queues the passing pairs and one decision word a frame for the level-1
+decision merger. It has about 31,000 standard
 cells, one solver lane and six single-port SRAMs, with an AHB-Lite port for
 windows, constants and counters.
 
@@ -31,6 +32,7 @@ first, and its layout change is `eco/id_register.edits` with
 | 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
 | 1.2L | 72b33df | 99c897d (figures in 9b31f91), SIGNOFF PASS (`runs/2026-12-24-low-power.rst`) | 72b33df, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C and 1.2L | 1.2C with less power: clock gates on conditional banks and a tree with full leaves |
 | 1.3 | 525f5b2 | 41ec4bc (figures in 525f5b2), SIGNOFF PASS (`runs/2026-12-24-deep-rings.rst`) | 525f5b2, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C, 1.2L and 1.3 | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own |
+| 1.4 | b3f2438 | 92e60f4 (figures in b169fe0), SIGNOFF PASS (`runs/2026-12-25-fast-grade.rst`) | b3f2438, running (see the run record) | The 1.2L function at 7.128 ns, in the footprint and pins of 1.2L |
 
 Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
@@ -53,10 +55,21 @@ cluster SRAMs are 1024x64 macros, the stream-loss time-out is 6144 cycles and
 `ID` reads 0x0000_0103. It comes from a fourth RTL patch
 (`deep/deep_rings.patch`) and a layout in an outline of its own at 65%
 starting utilization, with the SRAM clocks scheduled ahead of the registers,
-in `deep/` and `build/deep` (see "Release 1.3" below). `make signoff` signs
-off 1.0, 1.1, 1.2, 1.2C, 1.2L and then 1.3.
+in `deep/` and `build/deep` (see "Release 1.3" below).
 
 ![Release 1.3, routed](runs/deep_rings_small.png)
+
+Release 1.4 is the fast grade of 1.2L: the same function in cycles at
+7.128 ns (3.5 times the experiment clock) instead of 8.317 ns, with the
+outline, pins, straps and feed points of 1.2L, so that a chip can take
+either. The stream-loss time-out follows the 224-cycle frame (3584 cycles),
+and `ID` reads 0x0000_0104. It comes from a fourth RTL patch after those of
+1.2L (`fast/fast_grade.patch`), constraints of its own
+(`constraints/vertex_selector_fast.*.sdc`) and a layout in `fast/` and
+`build/fast` (see "Release 1.4" below). `make signoff` signs off 1.0, 1.1,
+1.2, 1.2C, 1.2L and then 1.3 and 1.4 side by side.
+
+![Release 1.4, routed](runs/fast_grade_small.png)
 
 The repository carries no tags, so the table names each release by its
 commit.
@@ -76,31 +89,33 @@ of 62aaa0e), whose table compares it with 1.2 figure by figure. The 1.2L
 column is from the record `2026-12-24-low-power` (record run on the working
 build of 99c897d), which compares it with 1.2C. The 1.3 column is from the
 record `2026-12-24-deep-rings` (record run on the working build of 41ec4bc),
-which compares it with 1.2L.
+which compares it with 1.2L. The 1.4 column is from the record
+`2026-12-25-fast-grade` (record run on the working build of 92e60f4), which
+compares it with 1.2L; its clock is 7.128 ns and its merger share 2.494 ns.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | 1.2L | 1.3 | Run, commit of 1.2 |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.266 ns | +0.140 ns | release 1.2, d22ef10 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | +0.092 ns (fast) | release 1.2, d22ef10 |
-| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.325 ns by the project check | 2.237 ns by the project check | release 1.2, d22ef10 |
-| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.076 ns setup | +2.514 ns setup | release 1.2, d22ef10 |
-| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
-| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
-| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (outputs equal to 1.2 in every cycle) | not measured again (outputs equal to 1.2L in every cycle within the 1.2L envelope) | release 1.2, metal-lane-latency and eco-lane-latency |
-| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,098, spares apart | 32,775, spares apart | release 1.2, d22ef10 |
-| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.9%) in 67 groups, 268 ties | release 1.2, d22ef10 |
-| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | 2,072,435.5 um2, the outline and pins of 1.2C | 2,518,992 um2 (goal <= 2,518,993), an outline of its own | release 1.2, d22ef10 |
-| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | -- (a new layout) | -- (a new layout) | release 1.2, d22ef10 |
-| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.03% at the floorplan | 65.07% at the floorplan | release 1.0, b004b66 |
-| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | as stated | as stated | release 1.2, d22ef10 |
-| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | 0 at four seeds | 0 at seeds 1, 3 and 4, 1 track at seed 2 (open) | release 1.2, d22ef10 |
-| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | release 1.2, d22ef10 |
-| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | 0.25% (VSS), 0.14% (VDD) | 0.14% (VSS), 0.14% (VDD) | release 1.2, d22ef10 |
-| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | 0.199 ns (0.202 ns by the project's script), target <= 0.30 ns | 0.260 ns (0.258 ns by the project's script), target <= 0.30 ns | release 1.2, d22ef10 |
-| Antennas, sign-off check | no violation | none | none | none | none | none | none | release 1.2, d22ef10 |
-| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | 0 markers | 0 markers | release 1.2, metal- and eco-antenna-strict |
-| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
-| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | 33.3 mW (goal <= 36.0), 37.1 mW with the queue SRAMs' measured states | 35.6 mW (no goal), 39.4 mW with the queue SRAMs' measured states | release 1.2, d22ef10 |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | 1.2L | 1.3 | 1.4 | Run, commit of 1.2 |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.266 ns | +0.140 ns | +0.142 ns at 7.128 ns (target >= +0.10 ns) | release 1.2, d22ef10 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | +0.092 ns (fast) | +0.095 ns (fast), target >= +0.04 ns | release 1.2, d22ef10 |
+| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.325 ns by the project check | 2.237 ns by the project check | 1.892 ns by the project check, hold cells in (share 2.494 ns) | release 1.2, d22ef10 |
+| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.076 ns setup | +2.514 ns setup | +0.944 ns setup | release 1.2, d22ef10 |
+| Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
+| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
+| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (outputs equal to 1.2 in every cycle) | not measured again (outputs equal to 1.2L in every cycle within the 1.2L envelope) | not measured again (outputs equal to 1.2L in every cycle, nine lane stages) | release 1.2, metal-lane-latency and eco-lane-latency |
+| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,098, spares apart | 32,775, spares apart | 30,756, spares apart | release 1.2, d22ef10 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.9%) in 67 groups, 268 ties | 590 (1.75%) in 59 groups at the points of 1.2C, 236 ties; 4 of 1357 inputs shut in (open) | release 1.2, d22ef10 |
+| Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | 2,072,435.5 um2, the outline and pins of 1.2C | 2,518,992 um2 (goal <= 2,518,993), an outline of its own | 2,072,435.5 um2, the outline and pins of 1.2L | release 1.2, d22ef10 |
+| 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | -- (a new layout) | -- (a new layout) | -- (a new layout) | release 1.2, d22ef10 |
+| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.03% at the floorplan | 65.07% at the floorplan | 65.60% at the floorplan | release 1.0, b004b66 |
+| Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | as stated | as stated | as stated | release 1.2, d22ef10 |
+| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | 0 at four seeds | 0 at seeds 1, 3 and 4, 1 track at seed 2 (open) | 0 at four seeds | release 1.2, d22ef10 |
+| Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 942 of 942 | release 1.2, d22ef10 |
+| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | 0.25% (VSS), 0.14% (VDD) | 0.14% (VSS), 0.14% (VDD) | 0.32% (VSS), 0.15% (VDD) | release 1.2, d22ef10 |
+| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | 0.199 ns (0.202 ns by the project's script), target <= 0.30 ns | 0.260 ns (0.258 ns by the project's script), target <= 0.30 ns | 0.232 ns (0.233 ns by the project's script), target <= 0.30 ns | release 1.2, d22ef10 |
+| Antennas, sign-off check | no violation | none | none | none | none | none | none | none | release 1.2, d22ef10 |
+| Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | 0 markers | 0 markers | 0 markers | release 1.2, metal- and eco-antenna-strict |
+| DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
+| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | 33.3 mW (goal <= 36.0), 37.1 mW with the queue SRAMs' measured states | 35.6 mW (no goal), 39.4 mW with the queue SRAMs' measured states | 39.2 mW at 7.128 ns (no goal) | release 1.2, d22ef10 |
 
 The starting utilization is 53.1% as the floorplan builds it, after the scan
 swap: the outline was set at 53% for the settings' 328 rows, and the floorplan
@@ -116,6 +131,76 @@ command's bench leaves out because that bench must reach nothing inside the
 design. `make lane-latency` runs it in CI.
 
 The block is one level, so no flat timing across a hierarchy is needed.
+
+## Release 1.4
+
+Release 1.4 is signed off with `signoff/vertex_selector_fast.toml`, which
+includes the grade's locked limits (those of 1.2L with `core_clk` at
+7.128 ns, the port budgets at the same shares of it and the die of 1.2L) and
+the feed points of 1.2L, and keeps ports and pin order against the 1.2L final
+DEF. The record run (working build at 92e60f4, figures in b169fe0) ended
+in **SIGNOFF PASS** (30 passed) with setup +0.142 ns at slow, hold
++0.095 ns at fast, `core_clk` skew 0.232 ns and 39.181 mW on the workload
+at 7.128 ns (33.331 mW for 1.2L at 8.317 ns). Its run record is
+`runs/2026-12-25-fast-grade.rst`. The final DEF has sha256 a034e1a5...,
+which `make fast` checks. The release run, `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of b3f2438 with an empty build folder, was running when this was written; the run record gives its state.
+
+What 1.4 changes and how it is shown:
+
+- Trial. The 1.2L sources were synthesized and placed at the grade's
+  constraints with the SRAM clock offsets as latencies, and the failing and
+  short endpoints counted by unit and class (`make fast-trial`). Three
+  causes were fixed until every register path had at least +0.43 ns placed:
+  synthesis for speed (`tools/fast_synth.tcl`), stage 4 of the lane
+  registering its two products in halves that stage 5 adds (nine stages
+  kept), and placement repair to a 0.3 ns margin with the SRAM offsets
+  applied.
+- Function. The time-out of 3584 cycles, `ID` 0x0000_0104 and the stage-4
+  halves, from the patch. The patched testbench changes only the `outage`
+  case (the first drop exactly 3591 cycles after the orphan frame closes),
+  the `ID` reads and the clock period. In CI, the locked 1.2L bench on the 1.4
+  RTL fails exactly its `config` run (`make fast-locked-bench-diff`), copies
+  with the time-out at 3583 and 3585 cycles and with `ID` 0x0000_0102 fail
+  the patched bench (`make fast-mutant-copies`), and 1.2L and 1.4 run side by
+  side at 7.128 ns on 10 bench runs and 60 random seeds, every output compared
+  in every cycle with `ID` reads aside (`make fast-side-by-side` and its
+  probes). The bench's `outage` run parts by design, and matches a 1.2L copy
+  with the 1.4 time-out in every cycle.
+- SRAM clocks. Each SRAM's clock comes from a buffer of its own, planned
+  0.90 ns ahead of the registers for the cluster SRAMs, 0.65 ns for the track
+  SRAMs and 0.45 ns for the queue banks, chosen from the read paths against
+  the input setup and, for the queue banks, from `merger_read`'s setup against
+  the address and data hold. The closure stage measures them again on the
+  extracted layout and moves any SRAM beyond 0.10 ns once more. No SRAM path
+  has a multicycle or false path. The merger path takes 1.892 ns of its
+  2.494 ns in the block, hold cells included.
+- Footprint. The outline, pins, straps and feed points of 1.2L, at 65.60%
+  starting utilization (65.03% in 1.2L). Global routing has no overflow at
+  four placer seeds.
+- Survivors. The tests in `tests/survivors` (`make survivors-ci`, in CI)
+  catch four of the seven mutants that survive the 1.4 bench and list three
+  as misses (see the run record).
+
+Open:
+
+- Spare access: 4 of the 1357 tied spare inputs are shut in by wires that
+  the closure's repair rounds route without the spare keep-outs of the route
+  stage (the routed layout before the closure passes the check). The check
+  fails on 1.4 and the target is not met. Keeping those keep-outs in the
+  closure's routing reached all 1357 inputs on a copy of the routed layout
+  (run record), but would change the recorded layout and was not taken in.
+- Three survivors of the 1.4 mutant draw are listed misses: `entry_overflow`
+  bit 6 stuck at 0 in the end-token branch, and `bound_valid` and
+  `write_enable0` without reset. The reasons are reasoned from the RTL, not
+  proved, and the reset tests that catch the others use a reset in test mode
+  with the core clock stopped, which the specification's reset rule does not
+  cover.
+- The SRAM offsets are planned and held at the slow corner; at the fast
+  corner they are 0.17 to 0.41 ns. `merger_read` to bank 0 is the worst
+  setup path (+0.142 ns).
+- As in 1.x: metal density, the SRAMs' insides and the scan capture cycle
+  are not checked.
 
 ## Release 1.3
 
@@ -164,7 +249,14 @@ Open:
 - The SRAM offsets are planned at the slow corner. The queue banks' plan
   makes `merger_read` to bank 0's `A_MEN` the worst setup path (+0.140 ns).
 - Four mutants survive the patched bench, so the mutant check passes with no
-  margin (26 of 30).
+  margin (26 of 30). Tests in `tests/survivors` (`make survivors`, in CI) now
+  catch three of them on the 1.3 sources: the counter carry stuck at 0 by
+  the counter wrap run, `entry_overflow` bit 6 inverted by drops behind long
+  frames, and `head_release` without reset by core resets with frames in
+  flight (in test mode with the core clock stopped). `entry_overflow` bit 6
+  stuck at 0 in the end-token branch is not caught and stays a listed miss:
+  by reasoning, not proof, that entry is the head when its end token arrives
+  and is read in the next cycle.
 - As in 1.x: metal density, the SRAMs' insides and the scan capture cycle
   are not checked.
 
@@ -402,10 +494,10 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`), the 1.2L sources' checks, the side-by-side and counter wrap runs against 1.2 with their probes and the RTL equivalence (`make lowpower-ci`), and the 1.3 sources' checks, its feed points, the locked-bench difference check, the mutant copies and the side-by-side run against 1.2L with its probes (`make deep-ci`) |
+| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`), the 1.2L sources' checks, the side-by-side and counter wrap runs against 1.2 with their probes and the RTL equivalence (`make lowpower-ci`), the 1.3 sources' checks, its feed points, the locked-bench difference check, the mutant copies and the side-by-side run against 1.2L with its probes (`make deep-ci`), the 1.4 sources' checks, its feed points and the script-copy probe (`make fast-source-ci`), the 1.4 locked-bench difference check, mutant copies and side-by-side run against 1.2L at 7.128 ns with its probes (`make fast-ci`), and the tests of the mutants that survive the 1.3 and 1.4 benches (`make survivors-ci`) |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
-| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`), 1.2C (`make compact`), 1.2L (`make lowpower`) and 1.3 (`make deep`) |
+| `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`), 1.2C (`make compact`), 1.2L (`make lowpower`), and then 1.3 (`make deep`) and 1.4 (`make fast`) side by side |
 | `make eco` | The 1.1 change: patched sources, synthesis, netlist difference, layout change, GDS, picture, sign-off, view check and the project's checks on 1.1 |
 | `make metal` | The 1.2 change: sources with both patches, synthesis, the check of the 1.1 start, connections and wire cuts, routing, GDS, picture, sign-off, view check, the project's checks on 1.2 and the frozen table's check |
 | `make eco-antenna-strict`, `make metal-antenna-strict`, `make eco-lane-latency`, `make metal-lane-latency` | The stricter antenna deck and the lane latency checker on 1.1 and 1.2 |
@@ -426,6 +518,10 @@ tool runs each step.
 | `make deep` | The deep-ring derivative 1.3: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2L and the project's checks on 1.3 |
 | `make deep-ci`, `make deep-locked-bench-diff`, `make deep-mutant-copies`, `make deep-side-by-side`, `make deep-side-by-side-probe` | What CI runs of 1.3, and each of its checks against 1.2L |
 | `make deep-eco`, `make deep-route-margin`, `make deep-checks`, `make deep-sram-offsets`, `make deep-power`, `make deep-feed-points`, `make deep-pin-table`, `make deep-spare-table` | The derivative's stages to closure, its global routing from placer seeds 1 to 4, the project's checks, the SRAM clock offsets against the plan, the power beside 1.2L, and its generated feed points, pin and spare documents |
+| `make fast` | The fast grade 1.4: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2L and the project's checks on 1.4 |
+| `make fast-ci`, `make fast-source-ci`, `make fast-locked-bench-diff`, `make fast-mutant-copies`, `make fast-side-by-side`, `make fast-side-by-side-probe` | What CI runs of 1.4, and each of its checks against 1.2L |
+| `make fast-trial`, `make fast-eco`, `make fast-route-margin`, `make fast-checks`, `make fast-sram-offsets`, `make fast-power`, `make fast-spare-table` | The grade's placed timing by unit, class and lane stage with the SRAM offsets as latencies, its stages to closure, its global routing from placer seeds 1 to 4, the project's checks, the SRAM clock offsets against the plan, the power beside 1.2L, and its generated spare document |
+| `make survivors-ci`, `make survivors`, `make survivors-fast` | The tests of the mutants that survive the 1.3 and 1.4 benches, on the real RTL and on copies with each mutant, with the listed misses checked to stay misses |
 | `make metal-final` | The 1.1 and 1.2 layouts, and the check of the 1.2 final DEF against its record |
 | `make antenna-strict` | The kit's antenna deck in a stricter copy, on the final GDS |
 | `make feed-points` | The feed points of the IR analysis, written from the floorplan settings |
@@ -444,13 +540,14 @@ integration notes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking top-level testbench and the lane latency checker |
 | `model/` | Frame-level reference model and the case writer |
-| `tests/` | Model tests, generated cases, scan and reset checks, simulation models, the 1.2 and 1.2L side-by-side runs, the load-duty probe and the 1.3 checks against 1.2L |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `tests/` | Model tests, generated cases, scan and reset checks, simulation models, the 1.2 and 1.2L side-by-side runs, the load-duty probe, the 1.3 and 1.4 checks against 1.2L and the tests of the mutant survivors |
+| `constraints/` | SDC for the `func` and `shift` modes, of 1.x and of the fast grade |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
 | `eco/` | The 1.1 change (the patch, the netlist difference, the layout script, the spare groups) and the 1.2 change (the patch, the connections, the wire cuts, the routing script, the frozen-table generator), with their make rules |
 | `compact/` | The compact variant 1.2C: settings, stage scripts, pins in the 1.2 order, lane columns, the density strip round queue bank 1, spares, the merger hold step, the spare keep-outs of the route stage, placed timing, pictures and the congestion map, and its make rules |
 | `lowpower/` | The low-power variant 1.2L: the RTL patch, settings, the tree, global route, spare and closure stages, the port buffers, and its make rules |
 | `deep/` | The deep-ring derivative 1.3: the RTL, testbench and document patch, settings, stage scripts, the SRAM clock schedule, the strap balance check, the copies of 1.x scripts with its settings, and its make rules |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.2C, 1.2L and 1.3, locked limits, the generated feed points and frozen tables |
+| `fast/` | The fast grade 1.4: the RTL, testbench and document patch, settings, stage scripts, the SRAM latencies of the placement, the rows' orientation, the SRAM clock pass of the closure, the trial timing, the copies of 1.x scripts with its settings, and its make rules |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.2C, 1.2L, 1.3 and 1.4, locked limits, the generated feed points and frozen tables |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool include, synthesis script, hooks and tool notes |
