@@ -6,9 +6,9 @@ outline, pin positions, straps and feed points of 1.2L. Its sources are the
 1.2L sources with a fourth patch (``fast/fast_grade.patch``), its
 constraints are ``constraints/vertex_selector_fast.func.sdc`` and
 ``.shift.sdc``, its stages and settings are in ``fast/`` and its build folder
-is ``build/fast``. The record run on the working build of 92e60f4 ended in
+is ``build/fast``. The record run on the working build of 60a3045 ended in
 **SIGNOFF PASS** (30 passed) with setup +0.142 ns at slow, hold
-+0.096 ns at fast and ``core_clk`` skew 0.232 ns. All figures below are from
++0.095 ns at fast and ``core_clk`` skew 0.232 ns. All figures below are from
 that build unless a row names another run. Every stage ran at 8 threads and
 the seed runs at 3.
 
@@ -201,7 +201,7 @@ a034e1a53a9cf33e97f52c047b9819ff782457d56d4a958a74c062785edd3a75, which
 Record run
 ----------
 
-``make fast SIGNOFF_FLAGS=--record`` on the working build of 92e60f4
+``make fast SIGNOFF_FLAGS=--record`` on the working build of 60a3045
 (``signoff run signoff/vertex_selector_fast.toml --record``)::
 
     PASS  lock         3 of 3 items passed, 1 s
@@ -277,7 +277,7 @@ within the 2.494 ns share, and +0.135 ns of hold at fast.
 Project checks
 --------------
 
-``make fast-checks`` and ``make fast-check-views`` on the final layout::
+``make fast-checks`` (at 92e60f4) and ``make fast-check-views`` (at b3f2438) on the final layout::
 
     PASS scan shift: 8 chains, 7272 bits checked
     PASS reset X-propagation: 7 control outputs known from the end of reset

@@ -44,10 +44,10 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-24-deep-rings``        41ec4bc  1.3 SIGNOFF PASS, --record    +0.140 (s/o)    0    +0.092 (s/o)      0           0               1685031
 ``2026-12-24-deep-rings``        525f5b2  1.0-1.3 PASS, --release       +0.140 (s/o)    0    +0.092 (s/o)      0           0               1685031
 ``2026-12-25-fast-grade``        14be44c  1.4 trial, 1.2L sources       +0.030 (lane)   0    --                --          --              1333291
-``2026-12-25-fast-grade``        92e60f4  1.4 trial, built placement    +0.418          0    --                --          --              1350984
-``2026-12-25-fast-grade``        92e60f4  1.4 global route, 4 seeds     +0.17 to +0.28  0    +0.031 to +0.037  0, 0, 0, 0  --              1393010 to 1399842
+``2026-12-25-fast-grade``        60a3045  1.4 trial, built placement    +0.418          0    --                --          --              1350984
+``2026-12-25-fast-grade``        60a3045  1.4 global route, 4 seeds     +0.17 to +0.28  0    +0.031 to +0.037  0, 0, 0, 0  --              1393010 to 1399842
 ``2026-12-25-fast-grade``        77be97f  1.4 closure, first (dropped)  +0.144 (s/o)    0    +0.096 (s/o)      0           0               1407059
-``2026-12-25-fast-grade``        92e60f4  1.4 SIGNOFF PASS, --record    +0.142 (s/o)    0    +0.096 (s/o)      0           0               1407197
+``2026-12-25-fast-grade``        60a3045  1.4 SIGNOFF PASS, --record    +0.142 (s/o)    0    +0.095 (s/o)      0           0               1407197
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
