@@ -112,7 +112,7 @@ FAST_CTS_INPUTS = $(FAST_SPARES) $(FAST_LATE_INPUTS) fast/run_cts.tcl deep/sram_
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
 FAST_GROUTE_INPUTS = $(FAST_CTS) $(FAST_LATE_INPUTS) fast/run_global_route.tcl flow/global_route.tcl
 FAST_ROUTE_INPUTS = $(FAST_GROUTE) $(FAST_LATE_INPUTS) fast/run_route.tcl compact/detail_route.tcl
-FAST_ECO_INPUTS = $(FAST_ROUTE) $(FAST_LATE_INPUTS) fast/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl fast/sram_retune.tcl
+FAST_ECO_INPUTS = $(FAST_ROUTE) $(FAST_LATE_INPUTS) fast/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl fast/sram_retune.tcl fast/spare_keepouts.tcl
 FAST_GDS_INPUTS = $(FAST_DEF) $(FAST_SETTINGS) flow/merge_gds.py
 
 $(eval $(call fast_stamp,floorplan,$(FAST_FLOORPLAN_INPUTS),$(PNR) -version))
@@ -274,7 +274,7 @@ fast-check-views: fast-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(FAST_REPORTS)/check_views.log; exit $$status
 
 # The routed grade, checked against the layout of its record run
-FAST_FINAL_SHA ?= a034e1a53a9cf33e97f52c047b9819ff782457d56d4a958a74c062785edd3a75
+FAST_FINAL_SHA ?= d527250f25830e81c94ed49d7c0360db83ce778c576c48283eba7245cd7836ad
 
 fast-final-check: fast-eco
 	@echo "== 1.4 layout"

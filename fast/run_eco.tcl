@@ -16,6 +16,7 @@ keep_port_buffers 0
 source deep/sram_clocks.tcl
 tune_clocks
 
+source fast/spare_keepouts.tcl
 source flow/eco.tcl
 source fast/sram_retune.tcl
 keep_port_buffers 0
