@@ -859,8 +859,8 @@ slow. No SRAM path has a multicycle or false path.
 SRAMs               Planned  Slow, ahead of 1.692 ns      Fast, ahead of 0.701 ns
 ==================  =======  ===========================  ===========================
 Cluster halves 0/1  0.90 ns  0.900 / 0.948 ns             0.361 / 0.405 ns
-Track arms 0/1      0.65 ns  0.622 / 0.707 ns             0.270 / 0.301 ns
-Queue banks 0/1     0.45 ns  0.388 / 0.459 ns             0.167 / 0.215 ns
+Track arms 0/1      0.65 ns  0.621 / 0.706 ns             0.270 / 0.301 ns
+Queue banks 0/1     0.45 ns  0.388 / 0.458 ns             0.167 / 0.215 ns
 ==================  =======  ===========================  ===========================
 
 The cluster and track offsets give their read paths the margin that their
@@ -882,8 +882,8 @@ Balance your tree to these insertion delays of 1.4, from ``make fast-checks``
 ==============  ======  ===========================  =========  ===========================
 Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
 ==============  ======  ===========================  =========  ===========================
-``core_clk``    slow    1.577 / 1.692 / 1.810        0.233      0.744 / 1.022 / 1.304
-``core_clk``    fast    0.642 / 0.701 / 0.735        0.093      0.296 / 0.414 / 0.534
+``core_clk``    slow    1.578 / 1.692 / 1.810        0.233      0.744 / 1.022 / 1.304
+``core_clk``    fast    0.642 / 0.701 / 0.735        0.092      0.296 / 0.414 / 0.534
 ``fabric_clk``  slow    1.075 / 1.096 / 1.121        0.046      none
 ``fabric_clk``  fast    0.436 / 0.452 / 0.459        0.023      none
 ==============  ======  ===========================  =========  ===========================
@@ -899,11 +899,8 @@ At those points and the workload's power the block drops 1.80 mV (0.15%) on
 
 1.4 has the 59 spare groups of 1.2L at the points of the 1.2C spare
 plan (590 spare cells, 1.75% of the logic cells, and 236 tie cells).
-*Vertex selector 1.4 spare groups* gives each group's place. Four spare
-inputs of groups g22, g36 and g47 are shut in by wires of the closure stage
-(``spare_g22_inv_0/A``, ``spare_g36_inv_0/A``, ``spare_g47_nand2_0/B`` and
-``spare_g47_nor2_0/B``), so a metal fix cannot use those four inputs without
-moving those wires first.
+*Vertex selector 1.4 spare groups* gives each group's place. Every spare
+input can be reached on Metal1 to Metal3.
 
 Taking 1.4 in place of 1.2L
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -186,16 +186,16 @@ SRAM clocks at slow        Planned  After tree  Final
 =========================  =======  ==========  =======
 Cluster half 0             0.90     0.869       0.900
 Cluster half 1             0.90     0.921       0.948
-Track arm 0                0.65     0.716       0.622
-Track arm 1                0.65     0.750       0.707
+Track arm 0                0.65     0.716       0.621
+Track arm 1                0.65     0.750       0.706
 Queue bank 0               0.45     0.541       0.388
-Queue bank 1               0.45     0.542       0.459
+Queue bank 1               0.45     0.542       0.458
 =========================  =======  ==========  =======
 
 "After tree" is ahead of the registers' mean on placement wires in the tree
 stage, "Final" on the extracted final layout (``make fast-sram-offsets``),
 in ns. The final DEF has sha256
-a034e1a53a9cf33e97f52c047b9819ff782457d56d4a958a74c062785edd3a75, which
+d527250f25830e81c94ed49d7c0360db83ce778c576c48283eba7245cd7836ad, which
 ``make fast`` checks.
 
 Record run
@@ -294,34 +294,53 @@ Project checks
     PASS tie_trees: 236 tie nets, each a connected tree
     PASS views agree with the integration notes and the sign-off run
 
-The spare access check fails on 1.4: four spare inputs of three groups are
-shut in by Metal2 and Metal3 wires of nets that the closure's repair made
-(``net400``, ``net6988``, ``net7354``, ``net7755``, ``net11373``). The route
-stage keeps Metal2 and Metal3 over the spares free, and its layout passes
-the check (1357 of 1357), but the closure's rounds route their repairs
-without those keep-outs. A copy of the closure without the SRAM clock pass
-shuts in the same four inputs, so the pass is not the cause. A fix was
-tried on a copy of the routed layout and not taken into the release: each
-detailed routing of the closure takes the spare inputs off their ties,
-keeps Metal2 and Metal3 over the spares free, and routes the ties after it,
-as the route stage does. That copy reached 1357 of 1357 inputs, with 0
-routing violations, every SRAM clock within its tolerance after one pass,
-and +0.022 ns of setup and +0.038 ns of hold in the flow's own timing. It
-would change the recorded layout, and another record and release run did
-not fit in the time left.
+The spare access check failed on the first record layout (sha256 a034e1a5):
+four spare inputs of three groups were shut in by Metal2 and Metal3 wires of
+nets that the closure's repair made (``net400``, ``net6988``, ``net7354``,
+``net7755``, ``net11373``). The route stage keeps Metal2 and Metal3 over the
+spares free, and its layout passed the check (1357 of 1357), but the
+closure's rounds routed their repairs without those keep-outs. A copy of the
+closure without the SRAM clock pass shut in the same four inputs, so the
+pass was not the cause. Every detailed routing of the closure now takes the
+spare inputs off their ties, keeps the two layers over the spares free and
+routes the ties after it, as the route stage does (``fast/spare_keepouts.tcl``).
+The layout of that closure (sha256 d527250f) reaches all 1357 inputs and is
+the one recorded below; the figures above that name the first record
+layout were not measured again where the closure's timing did not change
+them.
+
+The record run of this layout, ``make fast SIGNOFF_FLAGS=--record`` on the
+working build of 774ef8e, was still running when this was written. Its
+project checks (``make fast-checks`` at 774ef8e) passed, spare access
+included::
+
+    PASS spare_access: 1357 tied spare input pins in 59 groups reach 5.0 um on Metal2 and Metal3 clear of other nets, 148 of them only once their own tie is re-routed
+    PASS tie_trees: 236 tie nets, each a connected tree
+    PASS every SRAM clock pin within 0.10 ns of its planned offset at the slow corner
+    PASS merger_budget: longest delay in the block 1.892 ns, share 2.494 ns at the slow corner
+    Clock latency core_clk slow: insertion 1.578 / 1.692 / 1.810 ns, skew 0.233 ns, SRAM clock pins 0.744 / 1.022 / 1.304 ns (6)
 
 Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release`` was started in a clean clone of
-b3f2438 with an empty build folder, beside the machine's other runs. Its
-result is not part of this commit.
+b3f2438 (the first record layout) with an empty build folder. It signed off
+1.0 (30 passed), 1.1 and 1.2 (31 passed each) and rebuilt the 1.0, 1.1, 1.2
+and 1.2C layouts to their records, and was stopped during the 1.2C sign-off,
+so that the machine could build and record the closure with the spare
+keep-outs. The release run of all seven releases has not been made::
 
+    SIGNOFF PASS vertex_selector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vertex_selector_metal: 31 passed; not applicable: rebuilt, levels, faults
+    PASS build/compact/final/vertex_selector.def is the 1.2C layout (sha256 de267139...)
 
 Open and unchecked
 ------------------
 
-- Spare access: 4 of 1357 spare inputs shut in (above). Target not met.
+- The release run of 1.0 to 1.4 from a clean clone has not been made
+  (above), so neither have ``make signoff`` with 1.3 and 1.4 side by side
+  nor the rebuild of the 1.3 and 1.4 layouts from a clean clone.
 - Three mutants that survive the 1.4 bench are listed misses, by reasoning,
   not proof, and the reset tests catch theirs only with a reset in test mode
   with the core clock stopped.

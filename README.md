@@ -32,7 +32,7 @@ first, and its layout change is `eco/id_register.edits` with
 | 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
 | 1.2L | 72b33df | 99c897d (figures in 9b31f91), SIGNOFF PASS (`runs/2026-12-24-low-power.rst`) | 72b33df, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C and 1.2L | 1.2C with less power: clock gates on conditional banks and a tree with full leaves |
 | 1.3 | 525f5b2 | 41ec4bc (figures in 525f5b2), SIGNOFF PASS (`runs/2026-12-24-deep-rings.rst`) | 525f5b2, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C, 1.2L and 1.3 | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own |
-| 1.4 | b3f2438 | 60a3045 (figures in b169fe0), SIGNOFF PASS (`runs/2026-12-25-fast-grade.rst`) | b3f2438, running (see the run record) | The 1.2L function at 7.128 ns, in the footprint and pins of 1.2L |
+| 1.4 | b3f2438 | 60a3045 (figures in b169fe0), SIGNOFF PASS (`runs/2026-12-25-fast-grade.rst`) | not made (stopped after 1.2; see the run record) | The 1.2L function at 7.128 ns, in the footprint and pins of 1.2L |
 
 Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
@@ -103,7 +103,7 @@ compares it with 1.2L; its clock is 7.128 ns and its merger share 2.494 ns.
 | Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
 | Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (outputs equal to 1.2 in every cycle) | not measured again (outputs equal to 1.2L in every cycle within the 1.2L envelope) | not measured again (outputs equal to 1.2L in every cycle, nine lane stages) | release 1.2, metal-lane-latency and eco-lane-latency |
 | Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,098, spares apart | 32,775, spares apart | 30,756, spares apart | release 1.2, d22ef10 |
-| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.9%) in 67 groups, 268 ties | 590 (1.75%) in 59 groups at the points of 1.2C, 236 ties; 4 of 1357 inputs shut in (open) | release 1.2, d22ef10 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.9%) in 67 groups, 268 ties | 590 (1.75%) in 59 groups at the points of 1.2C, 236 ties | release 1.2, d22ef10 |
 | Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | 2,072,435.5 um2, the outline and pins of 1.2C | 2,518,992 um2 (goal <= 2,518,993), an outline of its own | 2,072,435.5 um2, the outline and pins of 1.2L | release 1.2, d22ef10 |
 | 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | -- (a new layout) | -- (a new layout) | -- (a new layout) | release 1.2, d22ef10 |
 | Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.03% at the floorplan | 65.07% at the floorplan | 65.60% at the floorplan | release 1.0, b004b66 |
@@ -142,9 +142,9 @@ DEF. The record run (working build at 60a3045, figures in b169fe0) ended
 in **SIGNOFF PASS** (30 passed) with setup +0.142 ns at slow, hold
 +0.095 ns at fast, `core_clk` skew 0.232 ns and 39.181 mW on the workload
 at 7.128 ns (33.331 mW for 1.2L at 8.317 ns). Its run record is
-`runs/2026-12-25-fast-grade.rst`. The final DEF has sha256 a034e1a5...,
-which `make fast` checks. The release run, `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone of b3f2438 with an empty build folder, was running when this was written; the run record gives its state.
+`runs/2026-12-25-fast-grade.rst`. The final DEF has sha256 d527250f...,
+which `make fast` checks. The release run of 1.0 to 1.4 has not been made (see
+Open below).
 
 What 1.4 changes and how it is shown:
 
@@ -178,18 +178,20 @@ What 1.4 changes and how it is shown:
 - Footprint. The outline, pins, straps and feed points of 1.2L, at 65.60%
   starting utilization (65.03% in 1.2L). Global routing has no overflow at
   four placer seeds.
+- Spares. Every detailed routing of the closure keeps Metal2 and Metal3 over
+  the spare cells free, as the route stage does, so that all 1357 spare
+  inputs stay reachable; without it the closure's repairs shut in four of
+  them on the first record layout.
 - Survivors. The tests in `tests/survivors` (`make survivors-ci`, in CI)
   catch four of the seven mutants that survive the 1.4 bench and list three
   as misses (see the run record).
 
 Open:
 
-- Spare access: 4 of the 1357 tied spare inputs are shut in by wires that
-  the closure's repair rounds route without the spare keep-outs of the route
-  stage (the routed layout before the closure passes the check). The check
-  fails on 1.4 and the target is not met. Keeping those keep-outs in the
-  closure's routing reached all 1357 inputs on a copy of the routed layout
-  (run record), but would change the recorded layout and was not taken in.
+- The release run of all seven releases has not been made. One was started
+  in a clean clone of b3f2438 (the first record layout of 1.4), signed off
+  1.0, 1.1 and 1.2 and rebuilt the 1.0 to 1.2C layouts, and was stopped to
+  build and record the closure with the spare keep-outs (run record).
 - Three survivors of the 1.4 mutant draw are listed misses: `entry_overflow`
   bit 6 stuck at 0 in the end-token branch, and `bound_valid` and
   `write_enable0` without reset. The reasons are reasoned from the RTL, not
