@@ -6,10 +6,13 @@ outline, pin positions, straps and feed points of 1.2L. Its sources are the
 1.2L sources with a fourth patch (``fast/fast_grade.patch``), its
 constraints are ``constraints/vertex_selector_fast.func.sdc`` and
 ``.shift.sdc``, its stages and settings are in ``fast/`` and its build folder
-is ``build/fast``. The record run on the working build of 60a3045 ended in
-**SIGNOFF PASS** (30 passed) with setup +0.142 ns at slow, hold
-+0.095 ns at fast and ``core_clk`` skew 0.232 ns. All figures below are from
-that build unless a row names another run. Every stage ran at 8 threads and
+is ``build/fast``. The record run of the final layout, on the working build
+of 774ef8e, ended in **SIGNOFF PASS** (30 passed) with setup +0.142 ns at
+slow, hold +0.096 ns at fast and ``core_clk`` skew 0.232 ns. A first record
+run, on the working build of 60a3045, passed as well, and its project checks
+found four spare inputs shut in, which the final closure fixes. The figures
+below are from the first record run unless a row or the last part names the
+final one. Every stage ran at 8 threads and
 the seed runs at 3.
 
 Trial
@@ -310,15 +313,30 @@ layout were not measured again where the closure's timing did not change
 them.
 
 The record run of this layout, ``make fast SIGNOFF_FLAGS=--record`` on the
-working build of 774ef8e, was still running when this was written. Its
-project checks (``make fast-checks`` at 774ef8e) passed, spare access
-included::
+working build of 774ef8e, ended in **SIGNOFF PASS**::
+
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed, 692 s
+    PASS  ir           2 of 2 items passed, 941 s
+    PASS  lvs          12 of 12 items passed, 1144 s
+    PASS  drc          3 of 3 items passed, 3200 s
+    SIGNOFF PASS vertex_selector_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup is +0.142 ns at slow (+0.923 typical, +1.352 fast), hold +0.096 ns at
+fast, ``core_clk`` skew 0.232 ns, 42,970 placed cells, 2.456 m of wire and
+39.177 mW; the other figures of the table above are unchanged to the shown
+digits. Its project checks (``make fast-checks`` at 774ef8e) passed, spare
+access and the stricter antenna deck included::
 
     PASS spare_access: 1357 tied spare input pins in 59 groups reach 5.0 um on Metal2 and Metal3 clear of other nets, 148 of them only once their own tie is re-routed
     PASS tie_trees: 236 tie nets, each a connected tree
     PASS every SRAM clock pin within 0.10 ns of its planned offset at the slow corner
     PASS merger_budget: longest delay in the block 1.892 ns, share 2.494 ns at the slow corner
     Clock latency core_clk slow: insertion 1.578 / 1.692 / 1.810 ns, skew 0.233 ns, SRAM clock pins 0.744 / 1.022 / 1.304 ns (6)
+    PASS markers: 0 in build/fast/antenna/antenna.lyrdb over 31 rules
+
+The power breakdown beside 1.2L (``make fast-power``) needs the 1.2L
+sign-off run, which this build folder did not hold, and was not run.
 
 Release run
 -----------

@@ -48,6 +48,7 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-25-fast-grade``        60a3045  1.4 global route, 4 seeds     +0.17 to +0.28  0    +0.031 to +0.037  0, 0, 0, 0  --              1393010 to 1399842
 ``2026-12-25-fast-grade``        77be97f  1.4 closure, first (dropped)  +0.144 (s/o)    0    +0.096 (s/o)      0           0               1407059
 ``2026-12-25-fast-grade``        60a3045  1.4 SIGNOFF PASS, --record    +0.142 (s/o)    0    +0.095 (s/o)      0           0               1407197
+``2026-12-25-fast-grade``        774ef8e  1.4 SIGNOFF PASS, --record    +0.142 (s/o)    0    +0.096 (s/o)      0           0               1407195
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
@@ -64,4 +65,6 @@ the 1.2L outline, its seeds at 3 threads. Its trial rows time the placement
 with each SRAM clocked at its planned offset; the first is the lane's worst
 path, since the flow itself, with ideal SRAM clocks, read -0.22 ns on the
 cluster read paths. The first closure missed the queue bank 1 clock plan by
-0.001 ns beyond the tolerance and was rebuilt.
+0.001 ns beyond the tolerance and was rebuilt. The first record layout shut in
+four spare inputs; the second record run is of the closure with the spare
+keep-outs.
