@@ -32,7 +32,7 @@ first, and its layout change is `eco/id_register.edits` with
 | 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
 | 1.2L | 72b33df | 99c897d (figures in 9b31f91), SIGNOFF PASS (`runs/2026-12-24-low-power.rst`) | 72b33df, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C and 1.2L | 1.2C with less power: clock gates on conditional banks and a tree with full leaves |
 | 1.3 | 525f5b2 | 41ec4bc (figures in 525f5b2), SIGNOFF PASS (`runs/2026-12-24-deep-rings.rst`) | 525f5b2, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C, 1.2L and 1.3 | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own |
-| 1.4 | b3f2438 | 60a3045 (figures in b169fe0), SIGNOFF PASS (`runs/2026-12-25-fast-grade.rst`) | not made (stopped after 1.2; see the run record) | The 1.2L function at 7.128 ns, in the footprint and pins of 1.2L |
+| 1.4 | 774ef8e | 774ef8e (figures in 814b632), SIGNOFF PASS (`runs/2026-12-25-fast-grade.rst`) | not made (a run of b3f2438 was stopped after 1.2; see the run record) | The 1.2L function at 7.128 ns, in the footprint and pins of 1.2L |
 
 Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
@@ -90,13 +90,13 @@ column is from the record `2026-12-24-low-power` (record run on the working
 build of 99c897d), which compares it with 1.2C. The 1.3 column is from the
 record `2026-12-24-deep-rings` (record run on the working build of 41ec4bc),
 which compares it with 1.2L. The 1.4 column is from the record
-`2026-12-25-fast-grade` (record run on the working build of 60a3045), which
+`2026-12-25-fast-grade` (first record run on the working build of 60a3045, final one on that of 774ef8e), which
 compares it with 1.2L; its clock is 7.128 ns and its merger share 2.494 ns.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | 1.2L | 1.3 | 1.4 | Run, commit of 1.2 |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.266 ns | +0.140 ns | +0.142 ns at 7.128 ns (target >= +0.10 ns) | release 1.2, d22ef10 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | +0.092 ns (fast) | +0.095 ns (fast), target >= +0.04 ns | release 1.2, d22ef10 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | +0.092 ns (fast) | +0.096 ns (fast), target >= +0.04 ns | release 1.2, d22ef10 |
 | Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.325 ns by the project check | 2.237 ns by the project check | 1.892 ns by the project check, hold cells in (share 2.494 ns) | release 1.2, d22ef10 |
 | Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.076 ns setup | +2.514 ns setup | +0.944 ns setup | release 1.2, d22ef10 |
 | Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
@@ -138,11 +138,12 @@ Release 1.4 is signed off with `signoff/vertex_selector_fast.toml`, which
 includes the grade's locked limits (those of 1.2L with `core_clk` at
 7.128 ns, the port budgets at the same shares of it and the die of 1.2L) and
 the feed points of 1.2L, and keeps ports and pin order against the 1.2L final
-DEF. The record run (working build at 60a3045, figures in b169fe0) ended
-in **SIGNOFF PASS** (30 passed) with setup +0.142 ns at slow, hold
-+0.095 ns at fast, `core_clk` skew 0.232 ns and 39.181 mW on the workload
+DEF. The record run of the final layout (working build at 774ef8e, figures
+in 814b632) ended in **SIGNOFF PASS** (30 passed) with setup +0.142 ns at slow,
+hold +0.096 ns at fast, `core_clk` skew 0.232 ns and 39.177 mW on the workload
 at 7.128 ns (33.331 mW for 1.2L at 8.317 ns). Its run record is
-`runs/2026-12-25-fast-grade.rst`. The final DEF has sha256 d527250f...,
+`runs/2026-12-25-fast-grade.rst`; a first record run, of a layout that shut in four
+spare inputs, also passed. The final DEF has sha256 d527250f...,
 which `make fast` checks. The release run of 1.0 to 1.4 has not been made (see
 Open below).
 
