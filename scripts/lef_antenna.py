@@ -95,8 +95,9 @@ def read_pins(lines):
         elif words[0] == "LAYER" and pins[pin]["layer"] is None and len(words) == 2:
             pins[pin]["layer"] = words[1]
         elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            # A figure given for each layer counts what that layer reaches, so the largest is the whole net's
             figures = pins[pin]["figures"]
-            figures[words[0]] = figures.get(words[0], 0.0) + float(words[1])
+            figures[words[0]] = max(figures.get(words[0], 0.0), float(words[1]))
     return pins
 
 
