@@ -2,7 +2,7 @@
 
 LOWPOWER_DIR      = build/lowpower
 LOWPOWER_SRC      = $(LOWPOWER_DIR)/src
-LOWPOWER_PATCHES  = $(METAL_PATCHES) lowpower/low_power.patch
+LOWPOWER_PATCHES  = $(METAL_PATCHES) lowpower/low_power.patch lowpower/frame_control.patch
 LOWPOWER_DESIGN   = $(LOWPOWER_DIR)/design.json
 LOWPOWER_RTL      = $(LOWPOWER_SRC)/rtl/vs_pkg.sv $(filter-out $(LOWPOWER_SRC)/rtl/vs_pkg.sv,$(patsubst %,$(LOWPOWER_SRC)/%,$(sort $(wildcard rtl/*.sv))))
 LOWPOWER_CONFIG   = signoff/$(TOP)_lowpower.toml
@@ -20,6 +20,17 @@ $(LOWPOWER_DESIGN): $(BUILD_DIR)/stamps/lowpower_sources.hash
 	@$(PYTHON) eco/prepare_sources.py $(LOWPOWER_PATCHES) $(LOWPOWER_SRC) $@
 
 lowpower-sources: $(LOWPOWER_DESIGN)
+
+# Sources without the frame control repair, which the comparisons with 1.2 take, since the clock gates
+# alone must leave every output as it was
+LOWPOWER_BASE_SRC    = $(LOWPOWER_DIR)/base/src
+LOWPOWER_BASE_DESIGN = $(LOWPOWER_DIR)/base/design.json
+LOWPOWER_BASE_RTL    = $(patsubst $(LOWPOWER_SRC)/%,$(LOWPOWER_BASE_SRC)/%,$(LOWPOWER_RTL))
+$(eval $(call stamp,lowpower_base_sources,$(filter-out lowpower/frame_control.patch,$(LOWPOWER_SOURCE_INPUTS)),true))
+
+$(LOWPOWER_BASE_DESIGN): $(BUILD_DIR)/stamps/lowpower_base_sources.hash
+	@echo "== patched sources 1.2L without the frame control repair"
+	@$(PYTHON) eco/prepare_sources.py $(filter-out lowpower/frame_control.patch,$(LOWPOWER_PATCHES)) $(LOWPOWER_BASE_SRC) $@
 
 # Lock, design, bench, coverage and mutant checks of the 1.2L sources
 lowpower-signoff-checks: $(LOWPOWER_DESIGN)
@@ -272,7 +283,7 @@ lowpower-check-views: lowpower-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(LOWPOWER_REPORTS)/check_views.log; exit $$status
 
 # The routed variant, checked against the layout of its record run
-LOWPOWER_FINAL_SHA ?= b20499cffbbafed3d8f149f8128e20fb3fbaf84c87bb8f5bd493d02c91603643
+LOWPOWER_FINAL_SHA ?= a336ae03fd0dae0e5462962a10e1ef6d68875824a0773e53f53c186e7f6cdeb2
 
 lowpower-final-check: lowpower-eco
 	@echo "== 1.2L layout"

@@ -14,10 +14,11 @@ deep_mutant_rtl    = $(patsubst $(DEEP_SRC)/rtl/%,$(DEEP_MUTANTS)/$(1)/%,$(DEEP_
 
 .PHONY: deep-locked-bench-diff deep-mutant-copies deep-side-by-side deep-side-by-side-probe
 
-# The locked bench of 1.2L on the 1.3 RTL, which only the streams-ahead case and the ID reads may fail
-deep-locked-bench-diff: $(LOWPOWER_DESIGN) $(DEEP_DESIGN)
+# The locked bench of 1.2L, without the run that the frame control repair added, on the 1.3 RTL, which only the
+# streams-ahead case and the ID reads may fail
+deep-locked-bench-diff: $(LOWPOWER_BASE_DESIGN) $(DEEP_DESIGN)
 	@echo "== locked 1.2L bench on the 1.3 RTL"
-	@$(DEEP_BENCH) --bench-design $(LOWPOWER_DESIGN) --rtl $(DEEP_RTL) --out $(DEEP_FUNCTION_DIR)/locked \
+	@$(DEEP_BENCH) --bench-design $(LOWPOWER_BASE_DESIGN) --rtl $(DEEP_RTL) --out $(DEEP_FUNCTION_DIR)/locked \
 		--title 'locked bench on 1.3' \
 		--fail 'errors=^stream [0-2] has 0 words waiting with a full ring, expected the [0-9]+ of the 17th frame$$' \
 		--fail 'config= 00000103\b.*, expected 00000102$$'

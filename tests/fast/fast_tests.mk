@@ -16,10 +16,11 @@ fast_mutant_rtl    = $(patsubst $(FAST_SRC)/rtl/%,$(FAST_MUTANTS)/$(1)/%,$(FAST_
 
 .PHONY: fast-locked-bench-diff fast-mutant-copies fast-side-by-side fast-side-by-side-probe fast-ci
 
-# The locked bench of 1.2L on the 1.4 RTL, which only the ID reads may fail
-fast-locked-bench-diff: $(LOWPOWER_DESIGN) $(FAST_DESIGN)
+# The locked bench of 1.2L, without the run that the frame control repair added, on the 1.4 RTL, which only the
+# ID reads may fail
+fast-locked-bench-diff: $(LOWPOWER_BASE_DESIGN) $(FAST_DESIGN)
 	@echo "== locked 1.2L bench on the 1.4 RTL"
-	@$(FAST_BENCH) --bench-design $(LOWPOWER_DESIGN) --rtl $(FAST_RTL) --out $(FAST_FUNCTION_DIR)/locked \
+	@$(FAST_BENCH) --bench-design $(LOWPOWER_BASE_DESIGN) --rtl $(FAST_RTL) --out $(FAST_FUNCTION_DIR)/locked \
 		--title 'locked bench on 1.4' \
 		--fail 'config= 00000104\b.*, expected 00000102$$'
 

@@ -1,10 +1,10 @@
-# Release 1.2L against 1.2
+# Release 1.2L against 1.2, without the frame control repair
 
 SIDE_BY_SIDE_DIR      = build/lowpower/side_by_side
 SIDE_BY_SIDE_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10
 SIDE_BY_SIDE_THREADS ?= 4
 # Design file of the second copy; the 1.2 one gives a run of 1.2 against itself
-SIDE_BY_SIDE_LOW     ?= $(LOWPOWER_DESIGN)
+SIDE_BY_SIDE_LOW     ?= $(LOWPOWER_BASE_DESIGN)
 SIDE_BY_SIDE          = THREADS=$(SIDE_BY_SIDE_THREADS) $(PYTHON) tests/lowpower/run_pair.py \
 	--reference $(METAL_DESIGN) --simulate $(SIMULATE)
 RTL_EQUIVALENCE_RUN    ?= tools/rtl_equiv.sh
@@ -68,24 +68,24 @@ define equivalence_verdict
 	esac
 endef
 
-# The synthesized 1.2L equals its own RTL and the 1.2 RTL at every output
-lowpower-rtl-equiv: $(METAL_DESIGN) $(LOWPOWER_DESIGN)
+# The synthesized 1.2L equals its own RTL, and without the frame control repair the 1.2 RTL, at every output
+lowpower-rtl-equiv: $(METAL_DESIGN) $(LOWPOWER_DESIGN) $(LOWPOWER_BASE_DESIGN)
 	@echo "== synthesized 1.2L against the 1.2L RTL"
 	$(call rtl_equivalence,$(LOWPOWER_RTL),$(LOWPOWER_RTL),equiv_own)
 	$(call equivalence_verdict,equiv_own,synthesized 1.2L equals the 1.2L RTL)
-	@echo "== synthesized 1.2L against the 1.2 RTL"
-	$(call rtl_equivalence,$(METAL_RTL),$(LOWPOWER_RTL),equiv)
-	$(call equivalence_verdict,equiv,synthesized 1.2L equals the 1.2 RTL)
+	@echo "== synthesized 1.2L without the frame control repair against the 1.2 RTL"
+	$(call rtl_equivalence,$(METAL_RTL),$(LOWPOWER_BASE_RTL),equiv)
+	$(call equivalence_verdict,equiv,synthesized 1.2L without the frame control repair equals the 1.2 RTL)
 
 # A queue write pointer whose clock never opens must be found different
 EQUIVALENCE_PROBE_RTL = $(SIDE_BY_SIDE_DIR)/equiv_probe_rtl
 
-lowpower-rtl-equiv-probe: $(METAL_DESIGN) $(LOWPOWER_DESIGN)
+lowpower-rtl-equiv-probe: $(METAL_DESIGN) $(LOWPOWER_BASE_DESIGN)
 	@echo "== equivalence probe"
 	@rm -rf $(EQUIVALENCE_PROBE_RTL) && mkdir -p $(EQUIVALENCE_PROBE_RTL)
-	@cp $(LOWPOWER_RTL) $(EQUIVALENCE_PROBE_RTL)/
+	@cp $(LOWPOWER_BASE_RTL) $(EQUIVALENCE_PROBE_RTL)/
 	@$(PYTHON) tests/lowpower/break_copy.py queue-write-gate $(EQUIVALENCE_PROBE_RTL) ''
-	$(call rtl_equivalence,$(METAL_RTL),$(patsubst $(LOWPOWER_SRC)/rtl/%,$(EQUIVALENCE_PROBE_RTL)/%,$(LOWPOWER_RTL)),equiv_probe)
+	$(call rtl_equivalence,$(METAL_RTL),$(patsubst $(LOWPOWER_BASE_SRC)/rtl/%,$(EQUIVALENCE_PROBE_RTL)/%,$(LOWPOWER_BASE_RTL)),equiv_probe)
 	@if [ "$$(cat $(SIDE_BY_SIDE_DIR)/equiv_probe.status)" = 1 ]; then \
 		echo "PASS equivalence probe: the broken copy was found different"; \
 	else \
