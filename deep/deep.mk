@@ -260,7 +260,7 @@ deep-check-views: deep-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(DEEP_REPORTS)/check_views.log; exit $$status
 
 # The routed derivative, checked against the layout of its record run
-DEEP_FINAL_SHA ?= 2a4be329eb525979a470103b9cbcd8c9600e0b6f0bd8b5c72f7c66ad05641083
+DEEP_FINAL_SHA ?= f2f0e72dacf04c332fc78014edaf5920dd495a6f7cb62857cc3c5d59cb18cd0f
 
 deep-final-check: deep-eco
 	@echo "== 1.3 layout"

@@ -31,19 +31,19 @@ vertex_selector_compact,timed_endpoints,35666
 vertex_selector_compact,wire_length_um,2.36427e+06
 vertex_selector_deep,bench_decision_latency,175
 vertex_selector_deep,bench_pair_rate,1000
-vertex_selector_deep,cell_area_um2,811338
+vertex_selector_deep,cell_area_um2,833583
 vertex_selector_deep,core_area_um2,2.44621e+06
 vertex_selector_deep,die_area_um2,2.51899e+06
-vertex_selector_deep,excepted_endpoints,25335
+vertex_selector_deep,excepted_endpoints,25422
 vertex_selector_deep,exceptions,17
-vertex_selector_deep,hold_slack_ns,0.092289
+vertex_selector_deep,hold_slack_ns,0.093081
 vertex_selector_deep,max_delays_ns,48.317
 vertex_selector_deep,period_ns,8.317
-vertex_selector_deep,power_mw,35.6223
-vertex_selector_deep,setup_slack_ns,0.139726
-vertex_selector_deep,synth_cells,34285
-vertex_selector_deep,timed_endpoints,39892
-vertex_selector_deep,wire_length_um,2.51812e+06
+vertex_selector_deep,power_mw,36.2035
+vertex_selector_deep,setup_slack_ns,0.484531
+vertex_selector_deep,synth_cells,36249
+vertex_selector_deep,timed_endpoints,40033
+vertex_selector_deep,wire_length_um,2.64302e+06
 vertex_selector_eco,bench_decision_latency,175
 vertex_selector_eco,bench_pair_rate,1000
 vertex_selector_eco,cell_area_um2,754821
@@ -76,19 +76,19 @@ vertex_selector_fast,timed_endpoints,35934
 vertex_selector_fast,wire_length_um,2.4565e+06
 vertex_selector_lowpower,bench_decision_latency,175
 vertex_selector_lowpower,bench_pair_rate,1000
-vertex_selector_lowpower,cell_area_um2,739303
+vertex_selector_lowpower,cell_area_um2,743819
 vertex_selector_lowpower,core_area_um2,2.00647e+06
 vertex_selector_lowpower,die_area_um2,2.07244e+06
-vertex_selector_lowpower,excepted_endpoints,22789
+vertex_selector_lowpower,excepted_endpoints,22876
 vertex_selector_lowpower,exceptions,17
-vertex_selector_lowpower,hold_slack_ns,0.082414
+vertex_selector_lowpower,hold_slack_ns,0.099645
 vertex_selector_lowpower,max_delays_ns,48.317
 vertex_selector_lowpower,period_ns,8.317
-vertex_selector_lowpower,power_mw,33.3309
-vertex_selector_lowpower,setup_slack_ns,0.266355
-vertex_selector_lowpower,synth_cells,32673
-vertex_selector_lowpower,timed_endpoints,35750
-vertex_selector_lowpower,wire_length_um,2.27287e+06
+vertex_selector_lowpower,power_mw,32.7367
+vertex_selector_lowpower,setup_slack_ns,0.293483
+vertex_selector_lowpower,synth_cells,33654
+vertex_selector_lowpower,timed_endpoints,35891
+vertex_selector_lowpower,wire_length_um,2.37098e+06
 vertex_selector_metal,bench_decision_latency,175
 vertex_selector_metal,bench_pair_rate,1000
 vertex_selector_metal,cell_area_um2,754821
