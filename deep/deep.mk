@@ -302,6 +302,8 @@ deep-sram-offsets:
 DEEP_CHECK_SCRIPTS = $(addprefix $(DEEP_SCRIPTS)/,tests/scan/check_scan.sh tests/xprop/check_xprop.sh tests/cells/models.sh \
 	scripts/check_bitslice.tcl scripts/merger_path.tcl scripts/clock_latency.tcl)
 
+# The floorplan check comes last, so that a miss of the starting utilization, which signoff/pending lists,
+# leaves the other checks run
 deep-checks: deep-layout
 	@$(MAKE) --no-print-directory $(DEEP_CHECK_SCRIPTS)
 	@echo "== scan shift check, 1.3"
@@ -310,12 +312,6 @@ deep-checks: deep-layout
 	@echo "== reset X-propagation check, 1.3"
 	@RTL_FILES="$(DEEP_RTL)" $(DEEP_SCRIPTS)/tests/xprop/check_xprop.sh $(DEEP_NETLIST) $(DEEP_BUILD)/checks/xprop 2>&1 \
 		| tee $(DEEP_REPORTS)/check_xprop.log; exit $${PIPESTATUS[0]}
-	@echo "== floorplan checks on the routed layout, 1.3"
-	@CHECK_SETTINGS=deep/settings.tcl BUILD_DIR=$(DEEP_BUILD) CHECK_DEF=$(DEEP_DEF) \
-		FLOORPLAN_DEF=$(DEEP_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(LOWPOWER_DEF) \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(DEEP_REPORTS)/check_floorplan_final.log \
-		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
-	@awk '/^DIEAREA/ { printf "Floorplan: die %.2f x %.2f um, %.1f um2\n", $$7 / 1000, $$8 / 1000, $$7 * $$8 / 1e6 }' $(DEEP_DEF)
 	@echo "== bit-slice check, 1.3"
 	@BUILD_DIR=$(DEEP_BUILD) $(OPENROAD) -no_init -no_splash -exit $(DEEP_SCRIPTS)/scripts/check_bitslice.tcl 2>&1 \
 		| tee $(DEEP_REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; exit $${PIPESTATUS[0]}
@@ -342,6 +338,12 @@ deep-checks: deep-layout
 	@grep -h '^Design area' $(DEEP_REPORTS)/eco_area.rpt | sed 's/^/Final utilization, closure stage: /'
 	@$(MAKE) --no-print-directory deep-check-spares
 	@$(MAKE) --no-print-directory deep-antenna-strict
+	@echo "== floorplan checks on the routed layout, 1.3"
+	@CHECK_SETTINGS=deep/settings.tcl BUILD_DIR=$(DEEP_BUILD) CHECK_DEF=$(DEEP_DEF) \
+		FLOORPLAN_DEF=$(DEEP_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(LOWPOWER_DEF) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(DEEP_REPORTS)/check_floorplan_final.log \
+		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
+	@awk '/^DIEAREA/ { printf "Floorplan: die %.2f x %.2f um, %.1f um2\n", $$7 / 1000, $$8 / 1000, $$7 * $$8 / 1e6 }' $(DEEP_DEF)
 
 # Power of 1.2L and 1.3 side by side, from the two sign-off runs
 deep-power: lowpower-load-duty

@@ -110,7 +110,7 @@ FAST_SPARES_INPUTS = $(FAST_PLACE) $(FAST_SPARE_PLAN) $(FAST_SETTINGS) fast/run_
 FAST_LATE_INPUTS = constraints/$(TOP)_fast.func.sdc $(FAST_SETTINGS) flow/stages.tcl compact/merger_hold.tcl lowpower/port_buffers.tcl
 FAST_CTS_INPUTS = $(FAST_SPARES) $(FAST_LATE_INPUTS) fast/run_cts.tcl deep/sram_clocks.tcl lowpower/cts.tcl flow/cts_repair.tcl \
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
-FAST_GROUTE_INPUTS = $(FAST_CTS) $(FAST_LATE_INPUTS) fast/run_global_route.tcl flow/global_route.tcl
+FAST_GROUTE_INPUTS = $(FAST_CTS) $(FAST_LATE_INPUTS) fast/run_global_route.tcl fast/global_route.tcl
 FAST_ROUTE_INPUTS = $(FAST_GROUTE) $(FAST_LATE_INPUTS) fast/run_route.tcl compact/detail_route.tcl
 FAST_ECO_INPUTS = $(FAST_ROUTE) $(FAST_LATE_INPUTS) fast/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl fast/sram_retune.tcl fast/spare_keepouts.tcl
 FAST_GDS_INPUTS = $(FAST_DEF) $(FAST_SETTINGS) flow/merge_gds.py
@@ -274,7 +274,7 @@ fast-check-views: fast-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(FAST_REPORTS)/check_views.log; exit $$status
 
 # The routed grade, checked against the layout of its record run
-FAST_FINAL_SHA ?= d527250f25830e81c94ed49d7c0360db83ce778c576c48283eba7245cd7836ad
+FAST_FINAL_SHA ?= b9b48e8fe248521347c07144ae073de371f085b5e79b436113f3089eedd2d4d3
 
 fast-final-check: fast-eco
 	@echo "== 1.4 layout"
@@ -323,6 +323,8 @@ $(FAST_SCRIPTS)/sram_paths.tcl: deep/sram_paths.tcl FORCE
 FAST_CHECK_SCRIPTS = $(addprefix $(FAST_SCRIPTS)/,tests/scan/check_scan.sh tests/xprop/check_xprop.sh tests/cells/models.sh \
 	scripts/check_bitslice.tcl scripts/merger_path.tcl scripts/clock_latency.tcl)
 
+# The floorplan check comes last, so that a miss of the starting utilization, which signoff/pending lists,
+# leaves the other checks run
 fast-checks: fast-layout
 	@$(MAKE) --no-print-directory $(FAST_CHECK_SCRIPTS) $(FAST_SCRIPTS)/sram_paths.tcl
 	@echo "== scan shift check, 1.4"
@@ -331,12 +333,6 @@ fast-checks: fast-layout
 	@echo "== reset X-propagation check, 1.4"
 	@RTL_FILES="$(FAST_RTL)" $(FAST_SCRIPTS)/tests/xprop/check_xprop.sh $(FAST_NETLIST) $(FAST_BUILD)/checks/xprop 2>&1 \
 		| tee $(FAST_REPORTS)/check_xprop.log; exit $${PIPESTATUS[0]}
-	@echo "== floorplan checks on the routed layout, 1.4"
-	@CHECK_SETTINGS=fast/check_settings.tcl BUILD_DIR=$(FAST_BUILD) CHECK_DEF=$(FAST_DEF) \
-		FLOORPLAN_DEF=$(FAST_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(LOWPOWER_DEF) \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(FAST_REPORTS)/check_floorplan_final.log \
-		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
-	@awk '/^DIEAREA/ { printf "Floorplan: die %.2f x %.2f um, %.1f um2\n", $$7 / 1000, $$8 / 1000, $$7 * $$8 / 1e6 }' $(FAST_DEF)
 	@echo "== bit-slice check, 1.4"
 	@BUILD_DIR=$(FAST_BUILD) $(OPENROAD) -no_init -no_splash -exit $(FAST_SCRIPTS)/scripts/check_bitslice.tcl 2>&1 \
 		| tee $(FAST_REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; exit $${PIPESTATUS[0]}
@@ -363,6 +359,12 @@ fast-checks: fast-layout
 	@grep -h '^Design area' $(FAST_REPORTS)/eco_area.rpt | sed 's/^/Final utilization, closure stage: /'
 	@$(MAKE) --no-print-directory fast-check-spares
 	@$(MAKE) --no-print-directory fast-antenna-strict
+	@echo "== floorplan checks on the routed layout, 1.4"
+	@CHECK_SETTINGS=fast/check_settings.tcl BUILD_DIR=$(FAST_BUILD) CHECK_DEF=$(FAST_DEF) \
+		FLOORPLAN_DEF=$(FAST_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(LOWPOWER_DEF) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(FAST_REPORTS)/check_floorplan_final.log \
+		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
+	@awk '/^DIEAREA/ { printf "Floorplan: die %.2f x %.2f um, %.1f um2\n", $$7 / 1000, $$8 / 1000, $$7 * $$8 / 1e6 }' $(FAST_DEF)
 
 # Power of 1.2L and 1.4 side by side, from the two sign-off runs
 fast-power:

@@ -13,6 +13,6 @@ estimate_parasitics -placement
 read_tree_constraints
 keep_port_buffers 1
 
-source flow/global_route.tcl
+source fast/global_route.tcl
 
 save_stage groute

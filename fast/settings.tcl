@@ -7,6 +7,17 @@ source lowpower/settings.tcl
 # Constraints of the grade
 set constraints_func constraints/vertex_selector_fast.func.sdc
 
+# Macros
+# The grade's routes overflowed by one track in two to five gcells beside the north-west corner of queue
+# bank 1, inside or at the edge of the two strips whose cell density is capped there, at the default
+# placer seed and four others. The grade caps them lower.
+set queue_west_density 15
+
+# Global routing
+# One track of overflow at that corner is left to detailed routing. The lower density cap alone left five
+# tracks, routing without weights for critical nets (fast/global_route.tcl) alone two, and both one.
+set route_overflow_limit 1
+
 # Repair
 # Placement repairs setup to this margin, which the layout loses again by sign-off
 set setup_margin 0.3

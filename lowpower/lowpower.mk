@@ -340,6 +340,8 @@ lowpower-power: lowpower-load-duty
 	@tests/power/probe_breakdown.sh $(COMPACT_SIGNOFF) $(COMPACT_DEF) $(LOWPOWER_DUTY)/load_duty.tsv
 
 # The project's own checks of the routed variant
+# The floorplan check comes last, so that a miss of the starting utilization, which signoff/pending lists,
+# leaves the other checks run
 lowpower-checks: lowpower-layout
 	@echo "== scan shift check, 1.2L"
 	@tests/scan/check_scan.sh $(LOWPOWER_NETLIST) $(LOWPOWER_BUILD)/scan_chains.txt $(LOWPOWER_BUILD)/checks/scan 2>&1 \
@@ -347,11 +349,6 @@ lowpower-checks: lowpower-layout
 	@echo "== reset X-propagation check, 1.2L"
 	@RTL_FILES="$(LOWPOWER_RTL)" tests/xprop/check_xprop.sh $(LOWPOWER_NETLIST) $(LOWPOWER_BUILD)/checks/xprop 2>&1 \
 		| tee $(LOWPOWER_REPORTS)/check_xprop.log; exit $${PIPESTATUS[0]}
-	@echo "== floorplan checks on the routed layout, 1.2L"
-	@CHECK_SETTINGS=compact/settings.tcl BUILD_DIR=$(LOWPOWER_BUILD) CHECK_DEF=$(LOWPOWER_DEF) \
-		FLOORPLAN_DEF=$(LOWPOWER_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(METAL_DEF) \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOWPOWER_REPORTS)/check_floorplan_final.log \
-		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
 	@echo "== bit-slice check, 1.2L"
 	@BUILD_DIR=$(LOWPOWER_BUILD) $(OPENROAD) -no_init -no_splash -exit scripts/check_bitslice.tcl 2>&1 \
 		| tee $(LOWPOWER_REPORTS)/check_bitslice.log | grep -E '^(PASS|FAIL|MISS|Bit slice)'; exit $${PIPESTATUS[0]}
@@ -372,6 +369,11 @@ lowpower-checks: lowpower-layout
 	@$(MAKE) --no-print-directory lowpower-pin-table
 	@$(MAKE) --no-print-directory lowpower-spare-plan
 	@$(MAKE) --no-print-directory lowpower-antenna-strict
+	@echo "== floorplan checks on the routed layout, 1.2L"
+	@CHECK_SETTINGS=compact/settings.tcl BUILD_DIR=$(LOWPOWER_BUILD) CHECK_DEF=$(LOWPOWER_DEF) \
+		FLOORPLAN_DEF=$(LOWPOWER_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(METAL_DEF) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOWPOWER_REPORTS)/check_floorplan_final.log \
+		| grep -E '^(PASS|FAIL|Floorplan)'; exit $${PIPESTATUS[0]}
 
 LOWPOWER_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
