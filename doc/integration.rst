@@ -5,8 +5,8 @@ The vertex selector is delivered as one flat hard macro with its pins on the
 block edge, its supply pins on TopMetal1 and no routing on TopMetal2. This page
 gives what you need to place it in the trigger ASIC: the outline and pin
 sides, the power connection, the clocks and resets at the boundary, the timing
-budgets, scan, the SRAM pins tied inside, keep-outs and fill, and the views
-that the hand-off contains.
+budgets, the decision latency, scan, the SRAM pins tied inside, keep-outs and
+fill, and the views that the hand-off contains.
 
 Outline and floorplan
 ---------------------
@@ -240,6 +240,35 @@ The merger's read request has the least room inside the block. It reaches
 the queue SRAMs' address pins at most 2.83 ns after the merger's 5.41 ns at
 the slow corner, within the 2.9 ns that is left, and ``make merger-path``
 fails if it takes longer.
+
+Decision latency
+----------------
+
+In the worst veto order the decision word of a frame that starts leaves 175
+cycles after the frame's last input word (the latest ``last`` of its three
+streams) when the block is otherwise idle. *Vertex selector specification*,
+Latency and throughput, gives the steps. You can budget 200 cycles for such a
+frame as long as at most 8 stale frames wait ahead of it and consecutive
+frames close at least 120 cycles apart. A stale frame is a frame of one ring
+whose tag the other streams never send, and frame control takes three cycles
+to drop each. Outside that condition the worst veto order gives these figures,
+counted from the last input word or, for a dropped frame, from the last word
+of the streams that sent it:
+
+=========================================  ================================
+Case                                       Cycles to the decision word
+=========================================  ================================
+k stale frames ahead, in one ring or two   175 + 3k (220 for k = 15)
+2, 3 or 4 frames closing together          262, 366 or 453 to the last word
+First frame dropped by the time-out        3079 (the time-out and 7)
+Later frames dropped in stream loss        a frame period and 6 (198)
+=========================================  ================================
+
+Frames close together when two streams send them at the frame period and the
+third, late stream sends the same frames at once after the others' last frame.
+In the stream-loss state a frame of a stream that goes on is dropped when its
+next frame closes. Stale frames in two rings add up, to at most 30 drops.
+Dropped frames are outside the 200 cycles.
 
 Scan
 ----
@@ -656,6 +685,16 @@ The budgets are those of 1.2. The queue SRAMs are clocked about 1 ns before
 the registers, which shortens the merger's read path in the block to 1.33 ns
 of the 2.9 ns left.
 
+Decision latency
+~~~~~~~~~~~~~~~~
+
+Frame control of 1.2L drops a stale frame in one cycle, not three. A frame
+behind k stale frames therefore gets its decision word 176 + k cycles after
+its last input word in the worst veto order, against 175 with none, and you
+can budget 200 cycles with up to 24 stale frames ahead of it. Stale frames in
+two rings still add up, to at most 30 drops. The other cases under *Decision
+latency* above hold for 1.2L unchanged.
+
 Taking 1.2L in place of 1.2C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -695,8 +734,13 @@ ring hold closed frames that have not been consumed. The stream-loss
 time-out is 6144 cycles (32 frame periods), so that a skew of 31 frames at
 the nominal frame period of 5952 cycles does not reach it. ``ID`` (0x3C)
 reads 0x0000_0103, so software can tell the ring depth from it. The register
-map, the latencies (9 cycles in the lane, 175 to the decision word), the pair
-rate and the counters are those of 1.2L.
+map, the lane latency, the pair rate and the counters are those of 1.2L.
+
+The decision latency is that of 1.2L except in two cases. One ring can hold 31
+stale frames, and the frame behind them then gets its word 207 cycles after
+its last input word. Stale frames in two rings add up, to at most 62 drops. A
+frame dropped by the stream-loss time-out gets its word 6151 cycles after the
+last word of the streams that sent it.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -823,11 +867,13 @@ Function and identification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The function is that of 1.2L in cycles: the register map, the 16-slot rings,
-the pair rate, 9 cycles in the lane and 175 to the decision word. A frame is
-224 cycles. The stream-loss time-out is 3584 cycles (16 frame periods), so
-that a skew of 15 frames at the nominal period (3360 cycles) does not reach
-it. In time it is 25.5 us, as the 3072 cycles of 1.2L are. ``ID`` (0x3C)
-reads 0x0000_0104.
+the pair rate, 9 cycles in the lane and the decision latency. A frame is 224
+cycles. The stream-loss time-out is 3584 cycles (16 frame periods), so that a
+skew of 15 frames at the nominal period (3360 cycles) does not reach it. In
+time it is 25.5 us, as the 3072 cycles of 1.2L are. A frame that the time-out
+drops gets its word 3591 cycles after the last word of the streams that sent
+it, and a later frame dropped in the stream-loss state 230 cycles after its
+last word at the 224-cycle frame. ``ID`` (0x3C) reads 0x0000_0104.
 
 Timing
 ~~~~~~

@@ -68,20 +68,20 @@ Port                        Dir  Width  Description
 
 AHB-Lite slave (south edge), on ``fabric_clk``:
 
-====================  ===  =====  =============================================================
+====================  ===  =====  =========================================================================
 Port                  Dir  Width  Description
-====================  ===  =====  =============================================================
+====================  ===  =====  =========================================================================
 ``ahb_hsel``          in   1      HSEL
 ``ahb_haddr[7:0]``    in   8      HADDR, byte address
 ``ahb_htrans[1:0]``   in   2      HTRANS; NONSEQ and SEQ start a transfer, IDLE and BUSY do not
 ``ahb_hwrite``        in   1      HWRITE
-``ahb_hsize[2:0]``    in   3      HSIZE; only 2 (word) writes change a register
+``ahb_hsize[2:0]``    in   3      HSIZE; only 2 (word) writes change a register, apply a set or clear a bit
 ``ahb_hwdata[31:0]``  in   32     HWDATA, in the data phase
 ``ahb_hready``        in   1      HREADY of the bus
 ``ahb_hreadyout``     out  1      HREADYOUT, always 1 (no wait states)
 ``ahb_hrdata[31:0]``  out  32     HRDATA, in the data phase of a read
 ``ahb_hresp``         out  1      HRESP, always 0 (OKAY)
-====================  ===  =====  =============================================================
+====================  ===  =====  =========================================================================
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are 1 in the address phase. ``ahb_hrdata`` is 0 outside the data phase of a
@@ -182,8 +182,10 @@ after an apply, as described under *Configuration*.
 ================  ============================================================================
 Bit               Meaning
 ================  ============================================================================
-``busy``          A set is on its way to the core or waits there to be applied
-``applied``       The last set sent has been applied in the core; cleared by an accepted apply
+``busy``          A set is on its way to the core or waits there to be applied, also
+                  while the last set is sent again after a core reset
+``applied``       The last set sent has been applied in the core. An accepted apply
+                  clears it, and a resend leaves it unchanged
 ``apply_error``   An apply was written while ``busy`` was 1 and was ignored
 ``core_waiting``  The core has no configuration since its last reset (synchronized level)
 ================  ============================================================================
@@ -192,22 +194,23 @@ Counters count in the core domain, wrap at 2^32, and are cleared only by a
 core reset. The register values are a copy that is renewed continuously, so a
 read returns the counter as it was a few cycles earlier. A fabric reset
 clears the copy, which is refilled by the next renewal, within about 20 fabric
-cycles.
+cycles. During a core reset the copy keeps its last value.
 
 Where requests meet
 -------------------
 
-==========================================  =================================================================================================================================================================
-Requests                                    Outcome
-==========================================  =================================================================================================================================================================
-Stream write and veto read at one SRAM      The read goes first; the word waits in the two-word skid buffer and ``ready`` falls while the buffer is not empty. Words of a stream are stored in arrival order.
-Merger read and candidate write at a bank   The read goes first when it is granted; the write waits one cycle in the bank's write buffer.
-Merger read of a bank whose buffer is full  Refused: ``merger_candidate_valid`` stays low two cycles later and nothing is popped.
-Merger read with nothing in the SRAMs       Refused in the same way. A candidate that waits in a write buffer does not count as written.
-Two lanes' candidates in one cycle          Lane 0's candidate takes the lower queue entry.
-Candidate with the queue full               Dropped, counted in ``LOST`` and flagged in its frame's decision word.
-AHB write and apply at a frame start        The core applies the set held for the transfer; a register written after the apply goes into the next set only.
-Apply while ``busy``                        Ignored; ``apply_error`` is set and the set in flight is not changed.
-AHB counter read and counter increment      The read returns the last copy; an increment after the copy was taken shows in a later read.
-Dropped frame and frame in the lane         Decision words leave in the order in which frames were started or dropped.
-==========================================  =================================================================================================================================================================
+================================================================  =================================================================================================================================================================
+Requests                                                          Outcome
+================================================================  =================================================================================================================================================================
+Stream write and veto read at one SRAM                            The read goes first; the word waits in the two-word skid buffer and ``ready`` falls while the buffer is not empty. Words of a stream are stored in arrival order.
+Merger read and candidate write at a bank                         The read goes first when it is granted; the write waits one cycle in the bank's write buffer.
+Merger read of a bank whose buffer is full                        Refused: ``merger_candidate_valid`` stays low two cycles later and nothing is popped.
+Merger read with nothing in the SRAMs                             Refused in the same way. A candidate that waits in a write buffer does not count as written.
+Two lanes' candidates in one cycle                                Lane 0's candidate takes the lower queue entry.
+Candidate with the queue full                                     Dropped, counted in ``LOST`` and flagged in its frame's decision word.
+AHB write and apply at a frame start                              The core applies the set held for the transfer; a register written after the apply goes into the next set only.
+Apply while ``busy``                                              Ignored; ``apply_error`` is set and the set in flight is not changed.
+AHB write, then a read of the same register in the next transfer  The read returns the written value.
+AHB counter read and counter increment                            The read returns the last copy; an increment after the copy was taken shows in a later read.
+Dropped frame and frame in the lane                               Decision words leave in the order in which frames were started or dropped.
+================================================================  =================================================================================================================================================================

@@ -52,7 +52,7 @@ core reset the stream ``ready`` outputs are low, ``merger_read`` is ignored,
 and ``merger_candidate_valid`` and ``merger_decision_valid`` are low. During a
 fabric reset the AHB slave takes no transfer.
 
-A core reset alone:
+Power-up counts as a core reset here. A core reset alone:
 
 - empties the SRAM rings, the neutral lists, the lane and the candidate queue,
   and clears the counters;
@@ -77,13 +77,12 @@ with eight chains, chains 0 to 6 on ``core_clk`` and chain 7 on
 reset synchronizer passes ``core_rst_n`` directly, and every clock gate is
 enabled by ``scan_en``. SRAM enables are held off while ``scan_en`` is 1.
 
-The scan ports have their own budgets. In ``shift`` the neighbours use half
-of the 40 ns period outside the block, 20 ns, on ``scan_in`` and ``scan_out``.
-The tester switches ``scan_en`` with the same 20 ns against both clocks, so
-its tree to the scan flops and clock gates is timed for the change from shift
-to capture and back.
-In ``func`` they carry no traffic but are still timed, at half of their
-chain's clock period (4.16 ns on ``core_clk`` for chains 0 to 6, 10 ns on
+The scan ports have their own budgets. In ``shift`` the neighbours use half of
+the 40 ns period outside the block, 20 ns, on ``scan_in`` and ``scan_out``. The
+tester switches ``scan_en`` with the same 20 ns against both clocks, so its tree
+to the scan flops and clock gates is timed for the change from shift to capture
+and back. In ``func`` they carry no traffic but are still timed, at half of
+their chain's clock period (4.16 ns on ``core_clk`` for chains 0 to 6, 10 ns on
 ``fabric_clk`` for chain 7). ``fabric_rst_n`` takes the AHB budget of 10 ns.
 
 Data path
@@ -99,19 +98,19 @@ track arm (the upper half of each track SRAM is not used). For each slot the
 block keeps in flops the word count, the frame tag, an error flag and whether
 the frame is closed.
 
-A word is accepted in every cycle in which ``valid`` and ``ready`` are both
-high. The frame tag of a slot is the tag of its first accepted word
-(``tag`` field for clusters, ``track_tag`` for tracks); later words' tags are
-not compared. A word with ``empty`` set is not stored. A word with ``last``
-set closes the slot, and the next word opens the next slot. Words beyond 32
-clusters in a slot, or beyond 16 tracks in a track frame (both arms
-together), are accepted and discarded, and set the slot's error flag.
+A word is accepted in every cycle in which ``valid`` and ``ready`` are both high.
+A source may withdraw a word that has not been accepted. The frame tag of a slot
+is the tag of its first accepted word (``tag`` field for clusters, ``track_tag``
+for tracks); later words' tags are not compared. A word with ``empty`` set is not
+stored. A word with ``last`` set closes the slot, and the next word opens the next
+slot. Words beyond 32 clusters in a slot, or beyond 16 tracks in a track frame
+(both arms together), are accepted and discarded, and set the slot's error flag.
 
-A stream can run up to 15 frames ahead of the others. ``ready`` is low when
-all 16 slots of its ring hold closed frames that have not been consumed.
-Veto reads have priority at each single-port SRAM; a word that meets a read
-waits in a two-word skid buffer, and ``ready`` is low while that buffer holds
-a word.
+A stream can run up to 15 frames ahead of the others. ``ready`` is low when all
+16 slots of its ring hold closed frames that have not been consumed, and it
+falls in the cycle after the last word of the frame that fills the ring. Veto
+reads have priority at each single-port SRAM; a word that meets a read waits in
+a two-word skid buffer, and ``ready`` is low while that buffer holds a word.
 
 Frame start
 ~~~~~~~~~~~
@@ -129,20 +128,21 @@ Tags wrap at 256. Tag ``u`` is older than tag ``v`` when ``(v - u) mod 256``
 lies in 1 to 127. The oldest of the three head tags is found from the
 differences to the cluster-half-0 head tag, taken as 8-bit two's complement
 numbers: the heads with the smallest difference (0 for half 0 itself) are
-dropped.
+dropped. A stream's copy of a frame that arrives after the rest was dropped is
+dropped with a word of its own, so a tag can have two dropped words.
 
-A stream that stops must not hold the others for long, nor let its tags alias
-after a long outage. A time-out counter runs while frame control is idle and
-some heads, but not all, hold a closed frame. It restarts after every frame
-start or drop. When it reaches 3072 cycles (16 frame periods), frame control
-enters the stream-loss state. In that state each ring keeps only its newest
-closed frame. Older closed frames at the heads are dropped, oldest tag first,
-and every head with that tag goes in one decision word. While half 0 has no
-closed frame, tags are compared with the first closed head in the order
-half 0, half 1, tracks. The state ends when every head holds a closed frame,
-and normal comparison resumes, so tag differences of the heads stay far below
-128. A skew of up to 15 frames at the nominal frame period (2880 cycles) does
-not reach the time-out.
+A stream that stops must not hold the others for long, nor let its tags alias after a
+long outage. A time-out counter runs while frame control is idle and some heads, but
+not all, hold a closed frame. It restarts after every frame start or drop. When it
+reaches 3072 cycles (16 frame periods), frame control enters the stream-loss state.
+In that state each ring keeps only its newest closed frame. Older closed frames at
+the heads are dropped, oldest tag first, and every head with that tag, even a ring's
+only closed frame, goes in one decision word. While half 0 has no closed frame, tags
+are compared with the first closed head in the order half 0, half 1, tracks. The
+state ends when every head holds a closed frame, and normal comparison resumes, so
+tag differences of the heads stay far below 128. A skew of up to 15 frames at the
+nominal frame period (2880 cycles) does not reach the time-out. When the time-out and
+the last missing head meet in one cycle, either may act first.
 
 Frame control is otherwise idle between frames. While it is idle it applies a
 configuration set that has arrived from the fabric side; a frame therefore
@@ -322,10 +322,10 @@ is outstanding and is not cleared by ``core_rst_n``.
 Latency and throughput
 ----------------------
 
-The decision word leaves at most 200 cycles after the frame's last input word
-(the latest ``last`` of its three streams) when the block is otherwise idle or
-when consecutive frames close at least 120 cycles apart. A lane needs 120
-cycles for a full frame, so frames closing closer than that for long enough
+The decision word of a frame that starts leaves at most 200 cycles after the frame's last input word (the latest ``last`` of its three streams) when at most 8 stale frames wait ahead of it and consecutive frames close at least 120 cycles apart.
+A stale frame is a frame of one ring whose tag the other streams never send. Each takes three cycles to drop, so in the worst veto order a frame with k stale frames ahead gets its word 175 + 3k cycles after its last input word (199 for k = 8, 202 for 9 and 220 for 15).
+Stale frames in two rings add up, to at most 30 drops. A frame dropped by the stream-loss time-out gets its word 3079 cycles after the last word of the streams that sent it, so dropped frames are outside the 200 cycles.
+When two streams send frames at the frame period and the third, late stream sends the same frames at once after the others' last frame, the last decision word leaves 262, 366 and 453 cycles after the last input word in the worst veto order, for 2, 3 and 4 frames closing together. A lane needs 120 cycles for a full frame, so frames closing closer than that for long enough
 can exceed the 200 cycles. The 192-cycle frame period gives 72 cycles of slack
 for a stream that runs late.
 

@@ -395,7 +395,9 @@ lowpower-ci:
 	@$(MAKE) --no-print-directory lowpower-counter-wrap
 	@$(MAKE) --no-print-directory lowpower-counter-wrap-probe
 	@$(MAKE) --no-print-directory lowpower-rtl-equiv
+	@$(MAKE) --no-print-directory frames-before-repair
 
 ci: lowpower-ci
 
 include tests/lowpower/lowpower_tests.mk
+include tests/frames/frames_tests.mk

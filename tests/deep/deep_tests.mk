@@ -7,8 +7,8 @@ DEEP_BENCH         = THREADS=$(DEEP_TEST_THREADS) $(PYTHON) tests/deep/run_bench
 DEEP_PAIR          = THREADS=$(DEEP_TEST_THREADS) $(PYTHON) tests/deep/run_deep_pair.py --simulate $(SIMULATE) \
 	--reference $(LOWPOWER_DESIGN) --candidate $(DEEP_DESIGN)
 # Runs of the 1.2L bench whose streams stay within 16 frames of each other and within the 1.2L time-out;
-# smoke, cases and queue send track frames short enough to fill a 16-slot ring
-DEEP_PAIR_OUTSIDE  = smoke cases queue errors outage
+# smoke, cases, queue and frames send frames short enough to fill a 16-slot ring
+DEEP_PAIR_OUTSIDE  = smoke cases queue errors outage frames
 DEEP_MUTANTS       = $(DEEP_FUNCTION_DIR)/mutants
 deep_mutant_rtl    = $(patsubst $(DEEP_SRC)/rtl/%,$(DEEP_MUTANTS)/$(1)/%,$(DEEP_RTL))
 

@@ -8,8 +8,9 @@ FAST_BENCH         = THREADS=$(FAST_TEST_THREADS) $(PYTHON) tests/fast/run_bench
 FAST_PAIR          = THREADS=$(FAST_TEST_THREADS) $(PYTHON) tests/fast/run_fast_pair.py --simulate $(SIMULATE) \
 	--candidate $(FAST_DESIGN) --period $(FAST_CORE_PERIOD)
 # Runs of the 1.2L bench that reach the 1.2L time-out. In outage the 1.2L time-out frees a slot of the
-# running streams' rings 512 cycles before 1.4 does, so 1.4 holds ready low where 1.2L does not.
-FAST_PAIR_OUTSIDE  = outage
+# running streams' rings 512 cycles before 1.4 does, so 1.4 holds ready low where 1.2L does not. In
+# frames the stream-loss cases drop frames 512 cycles apart, so the decision words part first.
+FAST_PAIR_OUTSIDE  = outage frames
 FAST_MUTANTS       = $(FAST_FUNCTION_DIR)/mutants
 FAST_TIMEOUT_COPY  = $(FAST_FUNCTION_DIR)/reference_3584
 fast_mutant_rtl    = $(patsubst $(FAST_SRC)/rtl/%,$(FAST_MUTANTS)/$(1)/%,$(FAST_RTL))
@@ -52,7 +53,7 @@ fast-side-by-side: $(LOWPOWER_DESIGN) $(FAST_DESIGN)
 	@echo "== 1.2L and 1.4 side by side, testbench runs"
 	@$(FAST_PAIR) bench --reference $(LOWPOWER_DESIGN) --out $(FAST_FUNCTION_DIR)/side_by_side/bench \
 		--outside $(FAST_PAIR_OUTSIDE) \
-		--outside-fail 'SIDE BY SIDE FAIL.*port (cluster0|track)_ready: 1\.2L 1.h1, 1\.4 1.h0$$'
+		--outside-fail 'SIDE BY SIDE FAIL.*port ((cluster0|track)_ready: 1\.2L 1.h1, 1\.4 1.h0|merger_decision: 1\.2L 16.h[0-9a-f]+, 1\.4 16.h[0-9a-f]+)$$'
 	@echo "== 1.2L with the 1.4 time-out and 1.4 side by side, outage run"
 	@$(PYTHON) tests/fast/timeout_copy.py $(LOWPOWER_DESIGN) 3584 $(FAST_TIMEOUT_COPY)
 	@$(FAST_PAIR) bench --reference $(FAST_TIMEOUT_COPY)/design.json --out $(FAST_FUNCTION_DIR)/side_by_side/outage_3584 \
