@@ -112,7 +112,7 @@ DEEP_CTS_INPUTS = $(DEEP_SPARES) $(DEEP_LATE_INPUTS) deep/run_cts.tcl deep/sram_
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
 DEEP_GROUTE_INPUTS = $(DEEP_CTS) $(DEEP_LATE_INPUTS) deep/run_global_route.tcl flow/global_route.tcl
 DEEP_ROUTE_INPUTS = $(DEEP_GROUTE) $(DEEP_LATE_INPUTS) deep/run_route.tcl compact/detail_route.tcl
-DEEP_ECO_INPUTS = $(DEEP_ROUTE) $(DEEP_LATE_INPUTS) deep/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl
+DEEP_ECO_INPUTS = $(DEEP_ROUTE) $(DEEP_LATE_INPUTS) deep/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl fast/spare_keepouts.tcl
 DEEP_GDS_INPUTS = $(DEEP_DEF) $(DEEP_SETTINGS) flow/merge_gds.py
 
 $(eval $(call deep_stamp,floorplan,$(DEEP_FLOORPLAN_INPUTS),$(PNR) -version))
@@ -260,7 +260,7 @@ deep-check-views: deep-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(DEEP_REPORTS)/check_views.log; exit $$status
 
 # The routed derivative, checked against the layout of its record run
-DEEP_FINAL_SHA ?= f2f0e72dacf04c332fc78014edaf5920dd495a6f7cb62857cc3c5d59cb18cd0f
+DEEP_FINAL_SHA ?= 4fd8fbe040fd287fd4a5af85dd25ee41363fc8f44b07e293b60e56cb676b868f
 
 deep-final-check: deep-eco
 	@echo "== 1.3 layout"

@@ -16,5 +16,9 @@ keep_port_buffers 0
 source deep/sram_clocks.tcl
 tune_clocks
 
+# Route the closure's changes with the spare inputs kept reachable, as 1.4 does
+# On the layout with the frame control repair the closure routed a net over one spare input of group
+# g52 (deep-check-spares).
+source fast/spare_keepouts.tcl
 source flow/eco.tcl
 keep_port_buffers 0
