@@ -112,7 +112,7 @@ FAST_CTS_INPUTS = $(FAST_SPARES) $(FAST_LATE_INPUTS) fast/run_cts.tcl deep/sram_
 	$(wildcard $(PNR_HOOKS)/clock_tree.tcl)
 FAST_GROUTE_INPUTS = $(FAST_CTS) $(FAST_LATE_INPUTS) fast/run_global_route.tcl fast/global_route.tcl
 FAST_ROUTE_INPUTS = $(FAST_GROUTE) $(FAST_LATE_INPUTS) fast/run_route.tcl compact/detail_route.tcl
-FAST_ECO_INPUTS = $(FAST_ROUTE) $(FAST_LATE_INPUTS) fast/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl fast/sram_retune.tcl fast/spare_keepouts.tcl
+FAST_ECO_INPUTS = $(FAST_ROUTE) $(FAST_LATE_INPUTS) fast/run_eco.tcl deep/sram_clocks.tcl flow/eco.tcl fast/sram_retune.tcl fast/spare_keepouts.tcl fast/clock_taps.tcl
 FAST_GDS_INPUTS = $(FAST_DEF) $(FAST_SETTINGS) flow/merge_gds.py
 
 $(eval $(call fast_stamp,floorplan,$(FAST_FLOORPLAN_INPUTS),$(PNR) -version))
@@ -274,7 +274,7 @@ fast-check-views: fast-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(FAST_REPORTS)/check_views.log; exit $$status
 
 # The routed grade, checked against the layout of its record run
-FAST_FINAL_SHA ?= b9b48e8fe248521347c07144ae073de371f085b5e79b436113f3089eedd2d4d3
+FAST_FINAL_SHA ?= 4f1435e7d8cf2e18645079f663af19d35399f68a86a2bd26ff3d3903c839bced
 
 fast-final-check: fast-eco
 	@echo "== 1.4 layout"

@@ -32,9 +32,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "Port buffers: $kept_port_nets input port nets with a diode kept from repair"
 
 source deep/sram_clocks.tcl
+source fast/clock_taps.tcl
 tune_clocks
 
 source fast/spare_keepouts.tcl
+relieve_full_taps
 source flow/eco.tcl
 source fast/sram_retune.tcl
 keep_port_buffers 0
