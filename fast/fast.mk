@@ -323,8 +323,8 @@ $(FAST_SCRIPTS)/sram_paths.tcl: deep/sram_paths.tcl FORCE
 FAST_CHECK_SCRIPTS = $(addprefix $(FAST_SCRIPTS)/,tests/scan/check_scan.sh tests/xprop/check_xprop.sh tests/cells/models.sh \
 	scripts/check_bitslice.tcl scripts/merger_path.tcl scripts/clock_latency.tcl)
 
-# The floorplan check comes last, so that a miss of the starting utilization, which signoff/pending lists,
-# leaves the other checks run
+# The SRAM clock offsets and the floorplan check come last, so that their misses, which signoff/pending
+# lists, leave the other checks run
 fast-checks: fast-layout
 	@$(MAKE) --no-print-directory $(FAST_CHECK_SCRIPTS) $(FAST_SCRIPTS)/sram_paths.tcl
 	@echo "== scan shift check, 1.4"
@@ -348,8 +348,6 @@ fast-checks: fast-layout
 			|| { tail -20 $(FAST_REPORTS)/clock_latency_$$corner.log; exit 1; }; \
 		grep -E '^Clock latency' $(FAST_REPORTS)/clock_latency_$$corner.log; \
 	done
-	@echo "== SRAM clock offsets, 1.4"
-	@$(MAKE) --no-print-directory fast-sram-offsets
 	@for corner in $(CLOCK_CORNERS); do \
 		echo "== SRAM paths $$corner, 1.4"; \
 		BUILD_DIR=$(FAST_BUILD) PATH_CORNER=$$corner $(PNR_RUN) $(FAST_SCRIPTS)/sram_paths.tcl > $(FAST_REPORTS)/sram_paths_$$corner.log 2>&1 \
@@ -359,6 +357,8 @@ fast-checks: fast-layout
 	@grep -h '^Design area' $(FAST_REPORTS)/eco_area.rpt | sed 's/^/Final utilization, closure stage: /'
 	@$(MAKE) --no-print-directory fast-check-spares
 	@$(MAKE) --no-print-directory fast-antenna-strict
+	@echo "== SRAM clock offsets, 1.4"
+	@$(MAKE) --no-print-directory fast-sram-offsets
 	@echo "== floorplan checks on the routed layout, 1.4"
 	@CHECK_SETTINGS=fast/check_settings.tcl BUILD_DIR=$(FAST_BUILD) CHECK_DEF=$(FAST_DEF) \
 		FLOORPLAN_DEF=$(FAST_FLOORPLAN) CHECK_ITEMS="$(COMPACT_CHECK_ITEMS)" PIN_ORDER_DEF=$(LOWPOWER_DEF) \

@@ -36,11 +36,11 @@ vertex_selector_deep,core_area_um2,2.44621e+06
 vertex_selector_deep,die_area_um2,2.51899e+06
 vertex_selector_deep,excepted_endpoints,25422
 vertex_selector_deep,exceptions,17
-vertex_selector_deep,hold_slack_ns,0.093081
+vertex_selector_deep,hold_slack_ns,0.093082
 vertex_selector_deep,max_delays_ns,48.317
 vertex_selector_deep,period_ns,8.317
-vertex_selector_deep,power_mw,36.2035
-vertex_selector_deep,setup_slack_ns,0.484531
+vertex_selector_deep,power_mw,36.204
+vertex_selector_deep,setup_slack_ns,0.484576
 vertex_selector_deep,synth_cells,36249
 vertex_selector_deep,timed_endpoints,40033
 vertex_selector_deep,wire_length_um,2.64302e+06
