@@ -323,12 +323,13 @@ lowpower-spare-plan: lowpower-spares
 		&& echo "PASS the $$(wc -l < $(LOWPOWER_REPORTS)/spare_points.txt) spare group points of 1.2L are those of 1.2C" \
 		|| { head -20 $(LOWPOWER_REPORTS)/spare_points.diff; echo "FAIL the spare group points of 1.2L differ from 1.2C"; exit 1; }
 
-# Load duty of the banks and the SRAM enables on the workload run, in the 1.2 sources
+# Load duty of the banks and the SRAM enables on the workload run, in the 1.2L sources, with the banks
+# that the frame control repair adds
 LOWPOWER_DUTY = $(LOWPOWER_BUILD)/power
 
-lowpower-load-duty: $(METAL_DESIGN)
-	@echo "== load duty on the workload run, 1.2 sources"
-	@tests/power/run_load_duty.sh $(LOWPOWER_DUTY) $(METAL_SRC)
+lowpower-load-duty: $(LOWPOWER_DESIGN)
+	@echo "== load duty on the workload run, 1.2L sources"
+	@tests/power/run_load_duty.sh $(LOWPOWER_DUTY) $(LOWPOWER_SRC) tests/power/follow_probe.sv
 
 # Power of 1.2C and 1.2L side by side, from the two sign-off runs
 lowpower-power: lowpower-load-duty

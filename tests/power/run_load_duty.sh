@@ -5,13 +5,16 @@ set -euo pipefail
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(mkdir -p "$1" && cd "$1" && pwd)
 sources=${2:-$repo/build/metal/src}
+# More probe files, from the project root, may follow the sources
 
 # List the bench and the probe
 if [ ! -f "$sources/tb/bench.f" ]; then
     echo "FAIL: no bench file list in $sources"
     exit 1
 fi
-(cat "$sources/tb/bench.f"; echo "$repo/tests/power/load_probe.sv") > "$out/load_duty.f"
+shift $(( $# < 2 ? $# : 2 ))
+(cat "$sources/tb/bench.f"; echo "$repo/tests/power/load_probe.sv"; for probe in "$@"; do echo "$repo/$probe"; done) \
+    > "$out/load_duty.f"
 
 # Run the workload with the probe bound in
 echo "load duty: simulating the workload run in $sources"
