@@ -638,8 +638,9 @@ unless this section says otherwise. ``ID`` reads 0x0000_0102, as in 1.2 and
 Power
 ~~~~~
 
-On the sustained-frame workload at the typical corner sign-off gives these
-figures (mW):
+On the sustained-frame workload at the typical corner sign-off gave these
+figures (mW) for the layouts before the frame control repair. With the
+repair 1.2L takes 32.74 mW in all.
 
 ==========================  ======  ======
 Kind                        1.2C    1.2L
@@ -661,8 +662,8 @@ which 1.2L holds low while a bank is off: the analysis weighs the SRAM's
 enable pins as independent signals. Counted with the states that the
 workload gives together, the queue banks take about 3.7 mW each in both
 releases, and the block 40.2 mW in 1.2C and 37.1 mW in 1.2L. Budget the
-supply for the larger figure. The static drop at the feed points is 1.72 mV
-(0.14%) on ``VDD`` and 3.00 mV (0.25%) on ``VSS``.
+supply for the larger figure. The static drop at the feed points is 1.92 mV
+(0.16%) on ``VDD`` and 3.43 mV (0.29%) on ``VSS``.
 
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
@@ -673,16 +674,16 @@ lowpower-checks`` (``scripts/clock_latency.tcl``, one corner a session):
 ==============  ======  ===========================  =========  ===========================
 Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
 ==============  ======  ===========================  =========  ===========================
-``core_clk``    slow    1.769 / 1.863 / 1.971        0.202      0.640 / 1.133 / 1.735
-``core_clk``    fast    0.737 / 0.779 / 0.815        0.078      0.278 / 0.477 / 0.726
-``fabric_clk``  slow    0.940 / 0.960 / 0.996        0.056      none
-``fabric_clk``  fast    0.381 / 0.397 / 0.406        0.026      none
+``core_clk``    slow    1.714 / 1.844 / 1.944        0.230      0.600 / 1.053 / 1.587
+``core_clk``    fast    0.714 / 0.767 / 0.835        0.121      0.248 / 0.438 / 0.648
+``fabric_clk``  slow    1.298 / 1.323 / 1.341        0.043      none
+``fabric_clk``  fast    0.533 / 0.550 / 0.556        0.023      none
 ==============  ======  ===========================  =========  ===========================
 
-Sign-off reads a mean of 1.833 ns for ``core_clk`` at the slow corner
-(1.2C: 1.512 ns), from which the port budgets count, and 0.199 ns of skew.
+Sign-off reads a mean of 1.813 ns for ``core_clk`` at the slow corner
+(1.2C: 1.512 ns), from which the port budgets count, and 0.224 ns of skew.
 The budgets are those of 1.2. The queue SRAMs are clocked about 1 ns before
-the registers, which shortens the merger's read path in the block to 1.33 ns
+the registers, which shortens the merger's read path in the block to 1.32 ns
 of the 2.9 ns left.
 
 Decision latency
@@ -751,8 +752,8 @@ Item                                        1.3
 Die                                         1999.20 x 1260.00 um,
                                             2,518,992 um2
 Core, 4123 sites by 327 rows                1979.04 x 1236.06 um
-Starting utilization, flops at scan area    65.07%
-Utilization with the tree and repair        69%
+Starting utilization, flops at scan area    65.85%
+Utilization with the tree and repair        70%
 Cluster SRAMs                               1024x64, 784.48 x 336.46 um
 ==========================================  ===============================
 
@@ -783,9 +784,9 @@ net. Every row piece lies under at least as many ``VSS`` as ``VDD`` straps.
 With your TopMetal2 straps 100 um apart for each net, the block has 300
 ``VDD`` and 312 ``VSS`` feed points, which ``make deep-feed-points`` writes
 into the derivative's sign-off configuration. At those points and the
-workload's power the block drops 1.72 mV (0.14%) on ``VDD`` and 1.66 mV
-(0.14%) on ``VSS``. The sustained-frame workload gives 35.6 mW at the typical
-corner on sign-off's model, against 33.3 mW for 1.2L.
+workload's power the block drops 1.74 mV (0.15%) on ``VDD`` and 1.49 mV
+(0.12%) on ``VSS``. The sustained-frame workload gives 36.2 mW at the typical
+corner on sign-off's model, against 32.7 mW for 1.2L.
 
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
@@ -797,11 +798,11 @@ own from the register tree, at a planned offset ahead of the registers' mean
 arrival. No SRAM path has a multicycle or false path.
 
 ==================  =========  ===========================  ===========================
-SRAMs               Planned    Slow, ahead of 1.582 ns      Fast, ahead of 0.659 ns
+SRAMs               Planned    Slow, ahead of 1.620 ns      Fast, ahead of 0.669 ns
 ==================  =========  ===========================  ===========================
-Cluster halves 0/1  0.70 ns    0.671 / 0.705 ns             0.282 / 0.292 ns
-Track arms 0/1      0.40 ns    0.407 / 0.418 ns             0.158 / 0.168 ns
-Queue banks 0/1     0.30 ns    0.369 / 0.214 ns             0.144 / 0.038 ns
+Cluster halves 0/1  0.70 ns    0.720 / 0.715 ns             0.302 / 0.298 ns
+Track arms 0/1      0.40 ns    0.354 / 0.388 ns             0.145 / 0.167 ns
+Queue banks 0/1     0.30 ns    0.290 / 0.240 ns             0.092 / 0.087 ns
 ==================  =========  ===========================  ===========================
 
 The offsets are planned at the slow corner and held there within 0.10 ns
@@ -813,20 +814,20 @@ a session):
 ==============  ======  ===========================  =========  ===========================
 Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
 ==============  ======  ===========================  =========  ===========================
-``core_clk``    slow    1.496 / 1.582 / 1.755        0.258      0.877 / 1.118 / 1.368
-``core_clk``    fast    0.614 / 0.659 / 0.766        0.152      0.367 / 0.479 / 0.621
-``fabric_clk``  slow    1.191 / 1.214 / 1.236        0.046      none
-``fabric_clk``  fast    0.484 / 0.506 / 0.515        0.031      none
+``core_clk``    slow    1.525 / 1.620 / 1.746        0.221      0.900 / 1.169 / 1.380
+``core_clk``    fast    0.625 / 0.669 / 0.743        0.118      0.367 / 0.487 / 0.582
+``fabric_clk``  slow    1.182 / 1.201 / 1.223        0.041      none
+``fabric_clk``  fast    0.490 / 0.510 / 0.518        0.028      none
 ==============  ======  ===========================  =========  ===========================
 
 The budgets are those of 1.2. The merger's read request reaches the queue
-SRAMs' address pins at most 2.24 ns after the merger's 5.41 ns at the slow
+SRAMs' address pins at most 2.38 ns after the merger's 5.41 ns at the slow
 corner, within the 2.9 ns left.
 
 Spares
 ~~~~~~
 
-1.3 has 67 spare groups of the 1.1 mix (670 spare cells, 1.94% of the logic
+1.3 has 67 spare groups of the 1.1 mix (670 spare cells, 1.84% of the logic
 cells) and 268 tie cells, placed by the rules of 1.2C for the new layout.
 *Vertex selector 1.3 spare groups* gives each group's place.
 
