@@ -47,44 +47,49 @@ proc tune_clocks {} {
     tune_clocks_uncounted
 }
 
-# Move SRAM clock buffers off any tap net that drives more pins than the limit, to the tap that gives
-# the buffer's planned offset best among those with room, and route the nets that changed
-# The tree stage chose the taps before this rule, and the closure keeps a tap whose offset is met.
+# Relieve any tap net that drives more pins than the limit by moving one of its leaf buffers to another
+# tap that arrives as early, so that the registers behind it keep their clock, and route the nets that
+# changed. The tree stage chose the SRAM buffers' taps before this rule, and the closure keeps a tap
+# whose offset is met, so the leaf moves instead of the SRAM buffer: moved to a tap higher in the tree,
+# an SRAM buffer's wire and input slowed every register below that tap by up to 0.3 ns.
 proc relieve_full_taps {} {
-    global sram_masters sram_clock_offsets sram_clock_wire_delay clock_tap_fanout route_threads filler_cells
+    global clock_tap_fanout route_threads filler_cells
     set ::tap_picks [dict create]
-    lassign [register_clock_mean] mean count
     set taps [clock_taps]
     set changes {}
-    set moved [dict create]
-    foreach sram_master $sram_masters {
-        set offset [dict get $sram_clock_offsets $sram_master]
-        foreach inst [instances_of $sram_master] {
-            set buffer [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
-            set input [$buffer findITerm A]
-            set old [$input getNet]
-            set loads 0
-            foreach load [$old getITerms] {
-                if {[$load isInputSignal]} {
-                    incr loads
+    foreach tap $taps {
+        set net [lindex $tap 0]
+        set leaves {}
+        set loads 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            incr loads
+            set inst [$load getInst]
+            if {[string match sram_clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            # Only a leaf, whose net drives no other buffer, so that no loop can form
+            set pure 1
+            foreach sink [[[$inst findITerm X] getNet] getITerms] {
+                if {![$sink isOutputSignal] && [string match sg13g2_buf_* [[[$sink getInst] getMaster] getName]]} {
+                    set pure 0
                 }
             }
-            if {[dict exists $moved $old]} {
-                incr loads [expr {-[dict get $moved $old]}]
+            if {$pure} {
+                lappend leaves $inst
             }
-            if {$loads <= $clock_tap_fanout} continue
-            set actual [clock_arrival [sram_clock_pin $inst]]
-            set driver [[$old getFirstOutput] getInst]
-            set arrival [clock_arrival [get_pins "[plain_name $driver]/X"]]
-            lassign [inst_centre $driver] dx dy
-            lassign [inst_centre $buffer] bx by
-            set delay [expr {$actual - $arrival - $sram_clock_wire_delay * (abs($dx - $bx) + abs($dy - $by))}]
-            lassign [choose_tap $taps [$inst findITerm A_CLK] [expr {$mean - $offset}] $delay [list $old]] \
-                tap tap_arrival distance
-            lappend changes [list $input $old $tap]
-            dict incr moved $old
-            puts [format "ECO: %s moved off a tap net with %d loads to a tap %.0f um away" \
-                [plain_name $inst] $loads $distance]
+        }
+        if {$loads <= $clock_tap_fanout} continue
+        if {![llength $leaves]} {
+            error "clock net [$net getName] drives $loads pins and no leaf buffer that could move"
+        }
+        set driver [lindex $tap 1]
+        set arrival [clock_arrival [get_pins "[plain_name $driver]/X"]]
+        foreach leaf [lrange $leaves 0 [expr {$loads - $clock_tap_fanout - 1}]] {
+            set input [$leaf findITerm A]
+            lassign [choose_tap $taps $input $arrival 0.0 [list $net [[$leaf findITerm X] getNet]]] \
+                other other_arrival distance
+            lappend changes [list $input $net $other]
+            puts [format "ECO: leaf buffer %s moved off a tap net with %d loads to a tap at %.3f ns against %.3f ns, %.0f um away" \
+                [plain_name $leaf] $loads $other_arrival $arrival $distance]
         }
     }
     if {![llength $changes]} return
@@ -109,5 +114,5 @@ proc relieve_full_taps {} {
     detailed_route -verbose 1
     filler_placement $filler_cells
     connect_supplies
-    puts "ECO: [llength $changes] SRAM clock buffers moved off full taps and routed"
+    puts "ECO: [llength $changes] leaf buffers moved off full taps and routed"
 }

@@ -274,7 +274,7 @@ fast-check-views: fast-views
 	status=$$?; grep -E '^(Pins|Obstructions|Antenna|Timing|Netlist|PASS|FAIL)' $(FAST_REPORTS)/check_views.log; exit $$status
 
 # The routed grade, checked against the layout of its record run
-FAST_FINAL_SHA ?= 4f1435e7d8cf2e18645079f663af19d35399f68a86a2bd26ff3d3903c839bced
+FAST_FINAL_SHA ?= e4d9ab647751e87d2a1c24a1fbde7e0fea1c8f6cfa93f28c49cd8e110b11e851
 
 fast-final-check: fast-eco
 	@echo "== 1.4 layout"
