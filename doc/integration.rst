@@ -708,11 +708,11 @@ again:
   ``build/lowpower/final/`` and ``build/lowpower/views/``, with the same
   file names), because the netlist, parasitics, timing arcs and insertion
   delays are new;
-- the antenna figures of the abstract, which differ on 312 of the 366 pins;
+- the antenna figures of the abstract, which differ on 297 of the 366 pins;
 - the tree's balance to the later ``core_clk`` and earlier ``fabric_clk``
   insertion delays above;
 - the scan patterns, because the chains hold the same flops in a new order
-  (840 or 839 a core chain, 524 on ``fabric_clk``);
+  (843 or 844 a core chain, 524 on ``fabric_clk``);
 - any metal fix, which must be planned on the routed 1.2L layout. The spare
   groups stand at the points of 1.2C with the same mix and names, but the
   wires around them are new.
@@ -850,8 +850,8 @@ The chip must take again:
   time-out is 6144 cycles, so a chip that watches for stream loss itself
   must wait as long;
 - the ``ID`` value 0x0000_0103, which software reads to tell 1.3 from 1.2L;
-- the scan patterns, because the chains hold 953 flops a core chain and 524
-  on ``fabric_clk``;
+- the scan patterns, because the chains hold 956 or 957 flops a core chain
+  and 524 on ``fabric_clk``;
 - any metal fix, which must be planned on the 1.3 spare groups.
 
 Release 1.4, the fast grade
