@@ -61,19 +61,19 @@ vertex_selector_eco,timed_endpoints,35666
 vertex_selector_eco,wire_length_um,2.36281e+06
 vertex_selector_fast,bench_decision_latency,175
 vertex_selector_fast,bench_pair_rate,1000
-vertex_selector_fast,cell_area_um2,761190
+vertex_selector_fast,cell_area_um2,770790
 vertex_selector_fast,core_area_um2,2.00647e+06
 vertex_selector_fast,die_area_um2,2.07244e+06
-vertex_selector_fast,excepted_endpoints,22903
+vertex_selector_fast,excepted_endpoints,22990
 vertex_selector_fast,exceptions,17
-vertex_selector_fast,hold_slack_ns,0.095636
+vertex_selector_fast,hold_slack_ns,0.097161
 vertex_selector_fast,max_delays_ns,47.128
 vertex_selector_fast,period_ns,7.128
-vertex_selector_fast,power_mw,39.1774
-vertex_selector_fast,setup_slack_ns,0.141809
-vertex_selector_fast,synth_cells,33071
-vertex_selector_fast,timed_endpoints,35934
-vertex_selector_fast,wire_length_um,2.4565e+06
+vertex_selector_fast,power_mw,39.3783
+vertex_selector_fast,setup_slack_ns,0.115683
+vertex_selector_fast,synth_cells,34234
+vertex_selector_fast,timed_endpoints,36075
+vertex_selector_fast,wire_length_um,2.43567e+06
 vertex_selector_lowpower,bench_decision_latency,175
 vertex_selector_lowpower,bench_pair_rate,1000
 vertex_selector_lowpower,cell_area_um2,743819
