@@ -894,7 +894,7 @@ The budgets count from the mean clock arrival at the registers, as in 1.x.
 AHB-Lite on ``fabric_clk`` (20 ns) and scan shift (40 ns) do not change. The
 constraints are ``constraints/vertex_selector_fast.func.sdc`` and
 ``.shift.sdc``, and the views carry them. The merger's read request reaches
-the queue SRAMs' address pins at most 1.89 ns after the merger's 4.634 ns at
+the queue SRAMs' address pins at most 1.79 ns after the merger's 4.634 ns at
 the slow corner, hold cells included, within the 2.494 ns left.
 
 Each SRAM's clock pin is driven by a buffer of its own from the register
@@ -903,11 +903,11 @@ tree, at a planned offset ahead of the registers' mean arrival, because the
 slow. No SRAM path has a multicycle or false path.
 
 ==================  =======  ===========================  ===========================
-SRAMs               Planned  Slow, ahead of 1.692 ns      Fast, ahead of 0.701 ns
+SRAMs               Planned  Slow, ahead of 1.562 ns      Fast, ahead of 0.659 ns
 ==================  =======  ===========================  ===========================
-Cluster halves 0/1  0.90 ns  0.900 / 0.948 ns             0.361 / 0.405 ns
-Track arms 0/1      0.65 ns  0.621 / 0.706 ns             0.270 / 0.301 ns
-Queue banks 0/1     0.45 ns  0.388 / 0.458 ns             0.167 / 0.215 ns
+Cluster halves 0/1  0.90 ns  0.785 / 0.972 ns             0.313 / 0.392 ns
+Track arms 0/1      0.65 ns  0.704 / 0.664 ns             0.288 / 0.283 ns
+Queue banks 0/1     0.45 ns  0.424 / 0.425 ns             0.168 / 0.168 ns
 ==================  =======  ===========================  ===========================
 
 The cluster and track offsets give their read paths the margin that their
@@ -917,11 +917,12 @@ paths had about +0.2 ns at the offsets of 1.3 and the enables more than
 and ``A_WEN`` against hold at ``A_ADDR`` and ``A_DIN``. At 0.30 ns the
 trial had +0.62 ns of setup and +0.05 ns of hold into ``A_DIN``; 0.45 ns
 keeps both sides above +0.2 ns on the placement. On the final layout
-sign-off gives ``merger_read`` to bank 0 +0.142 ns of setup at slow, the
-block's worst, and the project's check +0.135 ns of hold at fast into the
-address pins. The offsets are planned at the slow corner and held there
-within 0.10 ns (``make fast-sram-offsets``). At the fast corner every arrival
-is shorter, so the offsets shrink with them.
+sign-off gives the cluster half 0 read path +0.116 ns of setup at slow, the
+block's worst, and the project's check +0.144 ns of hold at fast into the
+queue address pins. The offsets are planned at the slow corner and held there
+within 0.10 ns (``make fast-sram-offsets``), except that cluster half 0 ends
+0.785 ns ahead; no tap nearer its plan was found. At the fast corner every
+arrival is shorter, so the offsets shrink with them.
 
 Balance your tree to these insertion delays of 1.4, from ``make fast-checks``
 (``scripts/clock_latency.tcl``, one corner a session):
@@ -929,23 +930,28 @@ Balance your tree to these insertion delays of 1.4, from ``make fast-checks``
 ==============  ======  ===========================  =========  ===========================
 Clock           Corner  Registers (ns)               Skew (ns)  SRAM clock pins (ns)
 ==============  ======  ===========================  =========  ===========================
-``core_clk``    slow    1.578 / 1.692 / 1.810        0.233      0.744 / 1.022 / 1.304
-``core_clk``    fast    0.642 / 0.701 / 0.735        0.092      0.296 / 0.414 / 0.534
-``fabric_clk``  slow    1.075 / 1.096 / 1.121        0.046      none
-``fabric_clk``  fast    0.436 / 0.452 / 0.459        0.023      none
+``core_clk``    slow    1.429 / 1.562 / 1.854        0.425      0.590 / 0.900 / 1.138
+``core_clk``    fast    0.601 / 0.659 / 0.757        0.156      0.267 / 0.390 / 0.491
+``fabric_clk``  slow    1.180 / 1.221 / 1.318        0.138      none
+``fabric_clk``  fast    0.476 / 0.505 / 0.560        0.084      none
 ==============  ======  ===========================  =========  ===========================
+
+The register skew of ``core_clk`` at slow is 0.425 ns, above the grade's
+target of 0.30 ns. The configuration core's registers arrive latest, below
+taps that also feed the track SRAMs' clock buffers; sign-off times every path
+with these arrivals.
 
 Power and spares
 ~~~~~~~~~~~~~~~~
 
 The grid and the feed points are those of 1.2L (``signoff/vertex_selector_compact.feeds.toml``).
-At those points and the workload's power the block drops 1.80 mV (0.15%) on
-``VDD`` and 3.87 mV (0.32%) on ``VSS``. The sustained-frame workload at
-7.128 ns gives 39.2 mW at the typical corner on sign-off's model, against
-33.3 mW for 1.2L at 8.317 ns.
+At those points and the workload's power the block drops 1.58 mV (0.13%) on
+``VDD`` and 2.76 mV (0.23%) on ``VSS``. The sustained-frame workload at
+7.128 ns gives 39.4 mW at the typical corner on sign-off's model, against
+32.7 mW for 1.2L at 8.317 ns.
 
 1.4 has the 59 spare groups of 1.2L at the points of the 1.2C spare
-plan (590 spare cells, 1.75% of the logic cells, and 236 tie cells).
+plan (590 spare cells, 1.72% of the logic cells, and 236 tie cells).
 *Vertex selector 1.4 spare groups* gives each group's place. Every spare
 input can be reached on Metal1 to Metal3.
 
@@ -967,6 +973,6 @@ points do not change, and the abstract keeps the pins and obstructions of
 - the stream-loss time-out of 3584 cycles, where the chip watches for
   stream loss itself;
 - the ``ID`` value 0x0000_0104, which software reads to tell 1.4 from 1.2L;
-- the scan patterns, because the chains hold 845 flops a core chain and 524
-  on ``fabric_clk``;
+- the scan patterns, because the chains hold 848 or 849 flops a core chain
+  and 524 on ``fabric_clk``;
 - any metal fix, which must be planned on the 1.4 spare groups.

@@ -49,6 +49,14 @@ Record                           Commit   Stage reached                 WNS     
 ``2026-12-25-fast-grade``        77be97f  1.4 closure, first (dropped)  +0.144 (s/o)    0    +0.096 (s/o)      0           0               1407059
 ``2026-12-25-fast-grade``        60a3045  1.4 SIGNOFF PASS, --record    +0.142 (s/o)    0    +0.095 (s/o)      0           0               1407197
 ``2026-12-25-fast-grade``        774ef8e  1.4 SIGNOFF PASS, --record    +0.142 (s/o)    0    +0.096 (s/o)      0           0               1407195
+``2026-12-25-frame-control``     9e4d910  1.2L SIGNOFF PASS, --record   +0.293 (s/o)    0    +0.100 (s/o)      0           0               1389824
+``2026-12-25-frame-control``     528a1e1  1.3 SIGNOFF PASS, --record    +0.485 (s/o)    0    +0.093 (s/o)      0           0               1707276
+``2026-12-25-frame-control``     d017ca1  1.3 checks, spare shut in     --              --   --                --          --              --
+``2026-12-25-frame-control``     023afde  1.3 SIGNOFF PASS, --record    +0.485 (s/o)    0    +0.093 (s/o)      0           0               1707276
+``2026-12-25-frame-control``     9e4d910  1.4 global route, five seeds  +0.20 to +0.28  0    +0.03 to +0.05    2 to 5      --              1404084 to 1411162
+``2026-12-25-frame-control``     09c9f1e  1.4 global route              +0.112          0    +0.032            1           0 (router)      1411771
+``2026-12-25-frame-control``     09c9f1e  1.4 sign-off, fanout failed   >= 0 (s/o)      0    >= 0 (s/o)        1           0               1416761
+``2026-12-25-frame-control``     1383138  1.4 SIGNOFF PASS, --record    +0.116 (s/o)    0    +0.097 (s/o)      1           0               1416795
 ===============================  =======  ============================  ==============  ===  ================  ==========  ==============  ==================
 
 ``(s/o)`` marks a figure of the sign-off command, with extracted parasitics,
@@ -68,3 +76,9 @@ cluster read paths. The first closure missed the queue bank 1 clock plan by
 0.001 ns beyond the tolerance and was rebuilt. The first record layout shut in
 four spare inputs; the second record run is of the closure with the spare
 keep-outs.
+
+The frame control rows are the layouts with the repair. The 1.3 layout of
+d017ca1 shut in one spare input, so its closure was rebuilt with the spare
+keep-outs. The 1.4 seed rows are the default seed and seeds 1 to 4 with the
+settings of the grade before the repair; its first record run failed on one
+clock leaf's fanout, and the closure was rebuilt.

@@ -30,9 +30,9 @@ first, and its layout change is `eco/id_register.edits` with
 | 1.1 | b398605 | 6294f16 (figures in b99c41b), SIGNOFF PASS (`runs/2026-12-23-release-1-1.rst`) | b398605, SIGNOFF PASS for 1.0 and 1.1 | `E_MIN` and spare cells, as a change on the 1.0 layout |
 | 1.2 | 2289fe5 | d22ef10 (figures in f35448d), SIGNOFF PASS (`runs/2026-12-23-release-1-2.rst`) | 2289fe5, SIGNOFF PASS for 1.0, 1.1 and 1.2 | `ID` register from the spares, a metal-only change of the 1.1 layout |
 | 1.2C | c5b5468 | 62aaa0e (figures in c506faa), SIGNOFF PASS (`runs/2026-12-23-compact-part-2.rst`) | c5b5468, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.2C | The 1.2 function as a new layout at 65% starting utilization |
-| 1.2L | 72b33df | 99c897d (figures in 9b31f91), SIGNOFF PASS (`runs/2026-12-24-low-power.rst`) | 72b33df, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C and 1.2L | 1.2C with less power: clock gates on conditional banks and a tree with full leaves |
-| 1.3 | 525f5b2 | 41ec4bc (figures in 525f5b2), SIGNOFF PASS (`runs/2026-12-24-deep-rings.rst`) | 525f5b2, SIGNOFF PASS for 1.0, 1.1, 1.2, 1.2C, 1.2L and 1.3 | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own |
-| 1.4 | 774ef8e | 774ef8e (figures in 814b632), SIGNOFF PASS (`runs/2026-12-25-fast-grade.rst`) | not made (a run of b3f2438 was stopped after 1.2; see the run record) | The 1.2L function at 7.128 ns, in the footprint and pins of 1.2L |
+| 1.2L | b8c60e1 | 9e4d910 (figures in 528a1e1), SIGNOFF PASS (`runs/2026-12-25-frame-control.rst`) | not made | 1.2C with less power: clock gates on conditional banks and a tree with full leaves; frame control repaired |
+| 1.3 | d017ca1 | d017ca1 (figures in 023afde), SIGNOFF PASS (`runs/2026-12-25-frame-control.rst`) | not made | Rings of 32 frames on 1024x64 cluster SRAMs, in an outline of its own; frame control repaired |
+| 1.4 | 1383138 | 1383138 (figures in 445ae83), SIGNOFF PASS (`runs/2026-12-25-frame-control.rst`) | not made | The 1.2L function at 7.128 ns, in the footprint and pins of 1.2L; frame control repaired |
 
 Release 1.2C hardens the 1.2 function again as a smaller macro at 65%
 starting utilization (die 1813.44 x 1142.82 um, 17.8% less area), a new
@@ -47,7 +47,7 @@ from a third RTL patch (`lowpower/low_power.patch`) that adds clock gates on
 conditional banks, and the 1.2C stages with a tree of their own, in
 `lowpower/` and `build/lowpower` (see "Release 1.2L" below).
 
-![Release 1.2L, routed](runs/low_power_small.png)
+![Release 1.2L with the frame control repair, routed](runs/frame_control_1_2l.png)
 
 Release 1.3 is the deep-ring derivative of 1.2L: each of the three rings holds
 32 frames instead of 16, so that streams may run up to 31 frames apart, the
@@ -57,7 +57,7 @@ cluster SRAMs are 1024x64 macros, the stream-loss time-out is 6144 cycles and
 starting utilization, with the SRAM clocks scheduled ahead of the registers,
 in `deep/` and `build/deep` (see "Release 1.3" below).
 
-![Release 1.3, routed](runs/deep_rings_small.png)
+![Release 1.3 with the frame control repair, routed](runs/frame_control_1_3.png)
 
 Release 1.4 is the fast grade of 1.2L: the same function in cycles at
 7.128 ns (3.5 times the experiment clock) instead of 8.317 ns, with the
@@ -69,7 +69,21 @@ and `ID` reads 0x0000_0104. It comes from a fourth RTL patch after those of
 `build/fast` (see "Release 1.4" below). `make signoff` signs off 1.0, 1.1,
 1.2, 1.2C, 1.2L and then 1.3 and 1.4 side by side.
 
-![Release 1.4, routed](runs/fast_grade_small.png)
+Releases 1.2L, 1.3 and 1.4 take a further patch after the low-power patch,
+`lowpower/frame_control.patch`, which repairs frame control. Frame control
+drops a stale frame in one cycle, so that it can compare and drop again in
+the next, and in the stream-loss state it releases a head only with the
+oldest candidate's tag. The patch also carries the `frames` testbench run
+and the documents of 1.2L and later. The three layouts are new runs on the
+repaired sources, signed off again (run record
+`runs/2026-12-25-frame-control.rst`). Releases 1.0, 1.1, 1.2 and 1.2C keep
+both faults of frame control: it drops a stale frame only every third cycle,
+so a frame behind k stale frames gets its decision word 175 + 3k cycles after
+its last input word, and in the stream-loss state a lagging ring's only
+closed frame can be released under another frame's dropped-frame word. The
+misses that stand for the repaired releases are listed in `signoff/pending`.
+
+![Release 1.4 with the frame control repair, routed](runs/frame_control_1_4.png)
 
 The repository carries no tags, so the table names each release by its
 commit.
@@ -85,37 +99,37 @@ b004b66, release run at 7699881), "release 1.1" the record
 record `2026-12-23-release-1-2` (record run at d22ef10). Figures that a
 release did not measure again name the run that did. The 1.2C column is
 from the record `2026-12-23-compact-part-2` (record run on the working build
-of 62aaa0e), whose table compares it with 1.2 figure by figure. The 1.2L
-column is from the record `2026-12-24-low-power` (record run on the working
-build of 99c897d), which compares it with 1.2C. The 1.3 column is from the
-record `2026-12-24-deep-rings` (record run on the working build of 41ec4bc),
-which compares it with 1.2L. The 1.4 column is from the record
-`2026-12-25-fast-grade` (first record run on the working build of 60a3045, final one on that of 774ef8e), which
-compares it with 1.2L; its clock is 7.128 ns and its merger share 2.494 ns.
+of 62aaa0e), whose table compares it with 1.2 figure by figure. The 1.2L,
+1.3 and 1.4 columns are from the record `2026-12-25-frame-control` (record
+runs of the repaired layouts on the working builds of 9e4d910, d017ca1 and
+1383138), which compares each with its layout before the repair; the
+1.4 clock is 7.128 ns and its merger share 2.494 ns. The decision latency of
+1.0 to 1.2C outside the specification's condition was measured on 1.2L
+without the repair, which gives the outputs of 1.2 in every cycle.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.2C | 1.2L | 1.3 | 1.4 | Run, commit of 1.2 |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.266 ns | +0.140 ns | +0.142 ns at 7.128 ns (target >= +0.10 ns) | release 1.2, d22ef10 |
-| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.082 ns (fast) | +0.092 ns (fast) | +0.096 ns (fast), target >= +0.04 ns | release 1.2, d22ef10 |
-| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.325 ns by the project check | 2.237 ns by the project check | 1.892 ns by the project check, hold cells in (share 2.494 ns) | release 1.2, d22ef10 |
-| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.076 ns setup | +2.514 ns setup | +0.944 ns setup | release 1.2, d22ef10 |
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV | 8.317 ns, slack >= 0 | +0.369 ns | +0.365 ns | +0.365 ns | +0.171 ns | +0.293 ns | +0.485 ns | +0.116 ns at 7.128 ns (target >= +0.10 ns) | release 1.2, d22ef10 |
+| Hold, all corners | slack >= 0 | +0.094 ns (fast) | +0.042 ns (fast) | +0.042 ns (fast) | +0.088 ns (fast) | +0.100 ns (fast) | +0.093 ns (fast) | +0.097 ns (fast), target >= +0.04 ns | release 1.2, d22ef10 |
+| Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.317 ns by the project check | 2.376 ns by the project check | 1.791 ns by the project check, hold cells in (share 2.494 ns) | release 1.2, d22ef10 |
+| Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.638 ns setup | +2.721 ns setup | +2.159 ns setup | release 1.2, d22ef10 |
 | Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
-| Decision latency at 192- and 120-cycle spacing | <= 200 cycles | 175 | 175 | 175 | 175 | 175 | 175 | 175 | release 1.2, d22ef10 |
-| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (outputs equal to 1.2 in every cycle) | not measured again (outputs equal to 1.2L in every cycle within the 1.2L envelope) | not measured again (outputs equal to 1.2L in every cycle, nine lane stages) | release 1.2, metal-lane-latency and eco-lane-latency |
-| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,098, spares apart | 32,775, spares apart | 30,756, spares apart | release 1.2, d22ef10 |
-| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.9%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.9%) in 67 groups, 268 ties | 590 (1.75%) in 59 groups at the points of 1.2C, 236 ties | release 1.2, d22ef10 |
+| Decision latency after a frame's last input word, worst veto order (`make frames-latency`) | <= 200 cycles; met for a frame that starts with at most 24 stale frames ahead (8 in 1.0 to 1.2C) while frames close at least 120 cycles apart (listed miss outside) | 175; 175 + 3k behind k stale frames (220 for 15) | 175; 175 + 3k behind k stale frames | 175; 175 + 3k behind k stale frames | 175; 175 + 3k behind k stale frames | 175; 176 + k behind k stale frames (191 for 15); 262, 366, 453 for the last of 2, 3, 4 frames closing together; 3079 for the first frame the time-out drops | 175; 176 + k (207 behind 31); 262, 366, 453 for 2, 3, 4 frames closing together; 6151 for the first time-out drop | 175; 176 + k (191 for 15); 262, 366, 453 for 2, 3, 4 frames closing together; 3591 for the first time-out drop | release 1.2, d22ef10; frame control record |
+| Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (lane unchanged; without the frame control repair, outputs equal to 1.2 in every cycle) | not measured again (outputs equal to 1.2L in every cycle within the 1.2L envelope) | not measured again (outputs equal to 1.2L in every cycle, nine lane stages) | release 1.2, metal-lane-latency and eco-lane-latency |
+| Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,984, spares apart | 34,460, spares apart | 31,808, spares apart | release 1.2, d22ef10 |
+| Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.74%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.84%) in 67 groups, 268 ties | 590 (1.72%) in 59 groups at the points of 1.2C, 236 ties | release 1.2, d22ef10 |
 | Die area at the frozen outline | <= 2,521,412 um2 | 2,521,411 um2 | 2,521,411 um2, outline and pins unchanged | 2,521,411 um2, outline and pins unchanged | 2,072,435.5 um2 (goal <= 2,072,437) | 2,072,435.5 um2, the outline and pins of 1.2C | 2,518,992 um2 (goal <= 2,518,993), an outline of its own | 2,072,435.5 um2, the outline and pins of 1.2L | release 1.2, d22ef10 |
 | 1.0 cells moved, resized, removed | frozen | -- | 0, 0, 242 listed | 0, 0, 0 from 1.1 (cells frozen) | -- (a new layout) | -- (a new layout) | -- (a new layout) | -- (a new layout) | release 1.2, d22ef10 |
-| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.03% at the floorplan | 65.07% at the floorplan | 65.60% at the floorplan | release 1.0, b004b66 |
+| Starting utilization, flops at scan-cell area | 53% | 53.1% at the floorplan (see below) | unchanged, the change starts from the routed layout | unchanged | 65.00% at the floorplan (the variant's target) | 65.54% at the floorplan (listed miss) | 65.85% at the floorplan (listed miss) | 66.24% at the floorplan (listed miss) | release 1.0, b004b66 |
 | Signals on Metal1 to Metal5, supply pins on TopMetal1 | as stated | as stated | as stated | as stated, Via4 and up unchanged | as stated | as stated | as stated | as stated | release 1.2, d22ef10 |
-| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | 0 at four seeds | 0 at seeds 1, 3 and 4, 1 track at seed 2 (open) | 0 at four seeds | release 1.2, d22ef10 |
+| Global routing overflow | none | 0 at four seeds | 0 after the change | 0 tracks after the change | 0 at seeds 1 and 2, 1 track at seeds 3 and 4 (open) | 0 at the default seed (seeds 1 to 4 not run again) | 0 at the default seed (seeds 1 to 4 not run again) | 1 track at the default seed (listed miss) | release 1.2, d22ef10 |
 | Bit-sliced lane registers after routing and ECO | within 5 um of site | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 904 of 904 | 942 of 942 | release 1.2, d22ef10 |
-| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | 0.25% (VSS), 0.14% (VDD) | 0.14% (VSS), 0.14% (VDD) | 0.32% (VSS), 0.15% (VDD) | release 1.2, d22ef10 |
-| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | 0.199 ns (0.202 ns by the project's script), target <= 0.30 ns | 0.260 ns (0.258 ns by the project's script), target <= 0.30 ns | 0.232 ns (0.233 ns by the project's script), target <= 0.30 ns | release 1.2, d22ef10 |
+| Static IR drop per rail, typical, at the feed points | <= 3% | 0.12% | 0.12% | 0.12% | 0.27% (VSS), 0.14% (VDD) | 0.29% (worst rail) | 0.15% (worst rail) | 0.23% (VSS), 0.13% (VDD) | release 1.2, d22ef10 |
+| Clock skew, `core_clk` at slow | none set (tree built for 0.15 ns) | 0.242 ns | 0.416 ns | 0.416 ns | 0.500 ns | 0.224 ns (0.230 ns by the project's script), target <= 0.30 ns | 0.219 ns (0.221 ns by the project's script), target <= 0.30 ns | 0.411 ns (0.425 ns by the project's script), target <= 0.30 ns (listed miss) | release 1.2, d22ef10 |
 | Antennas, sign-off check | no violation | none | none | none | none | none | none | none | release 1.2, d22ef10 |
 | Antennas, stricter copy of the kit's deck | no marker | 0 markers | not run on 1.1 then, 0 markers now | 0 markers (0 on 1.1) | 0 markers | 0 markers | 0 markers | 0 markers | release 1.2, metal- and eco-antenna-strict |
 | DRC and LVS, IHP decks | clean | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) | release 1.2, d22ef10 |
-| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | 33.3 mW (goal <= 36.0), 37.1 mW with the queue SRAMs' measured states | 35.6 mW (no goal), 39.4 mW with the queue SRAMs' measured states | 39.2 mW at 7.128 ns (no goal) | release 1.2, d22ef10 |
+| Power, sustained-frame workload at typical (the plan's estimate, not a limit) | 30 to 60 mW estimated | 38.8 mW | 38.8 mW | 38.8 mW | 38.7 mW | 32.7 mW (goal <= 36.0) | 36.2 mW (no goal) | 39.4 mW at 7.128 ns (no goal) | release 1.2, d22ef10 |
 
 The starting utilization is 53.1% as the floorplan builds it, after the scan
 swap: the outline was set at 53% for the settings' 328 rows, and the floorplan
@@ -138,14 +152,14 @@ Release 1.4 is signed off with `signoff/vertex_selector_fast.toml`, which
 includes the grade's locked limits (those of 1.2L with `core_clk` at
 7.128 ns, the port budgets at the same shares of it and the die of 1.2L) and
 the feed points of 1.2L, and keeps ports and pin order against the 1.2L final
-DEF. The record run of the final layout (working build at 774ef8e, figures
-in 814b632) ended in **SIGNOFF PASS** (30 passed) with setup +0.142 ns at slow,
-hold +0.096 ns at fast, `core_clk` skew 0.232 ns and 39.177 mW on the workload
-at 7.128 ns (33.331 mW for 1.2L at 8.317 ns). Its run record is
-`runs/2026-12-25-fast-grade.rst`; a first record run, of a layout that shut in four
-spare inputs, also passed. The final DEF has sha256 d527250f...,
-which `make fast` checks. The release run of 1.0 to 1.4 has not been made (see
-Open below).
+DEF. The record run of the layout with the frame control repair (working
+build at 1383138, figures in 445ae83) ended in **SIGNOFF PASS** with
+setup +0.116 ns at slow, hold +0.097 ns at fast, `core_clk` skew
+0.411 ns and 39.378 mW on the workload at 7.128 ns (32.737 mW for
+1.2L at 8.317 ns). Its run record is `runs/2026-12-25-frame-control.rst`, and
+that of the grade's design is `runs/2026-12-25-fast-grade.rst`. The final DEF
+has sha256 4f1435e7..., which `make fast` checks. The release run has not been
+made.
 
 What 1.4 changes and how it is shown:
 
@@ -160,8 +174,9 @@ What 1.4 changes and how it is shown:
 - Function. The time-out of 3584 cycles, `ID` 0x0000_0104 and the stage-4
   halves, from the patch. The patched testbench changes only the `outage`
   case (the first drop exactly 3591 cycles after the orphan frame closes),
-  the `ID` reads and the clock period. In CI, the locked 1.2L bench on the 1.4
-  RTL fails exactly its `config` run (`make fast-locked-bench-diff`), copies
+  the `ID` reads and the clock period. In CI, the 1.2L bench before the frame
+  control repair on the 1.4 RTL fails exactly its `config` run (`make
+  fast-locked-bench-diff`), copies
   with the time-out at 3583 and 3585 cycles and with `ID` 0x0000_0102 fail
   the patched bench (`make fast-mutant-copies`), and 1.2L and 1.4 run side by
   side at 7.128 ns on 10 bench runs and 60 random seeds, every output compared
@@ -173,12 +188,15 @@ What 1.4 changes and how it is shown:
   SRAMs and 0.45 ns for the queue banks, chosen from the read paths against
   the input setup and, for the queue banks, from `merger_read`'s setup against
   the address and data hold. The closure stage measures them again on the
-  extracted layout and moves any SRAM beyond 0.10 ns once more. No SRAM path
-  has a multicycle or false path. The merger path takes 1.892 ns of its
-  2.494 ns in the block, hold cells included.
-- Footprint. The outline, pins, straps and feed points of 1.2L, at 65.60%
-  starting utilization (65.03% in 1.2L). Global routing has no overflow at
-  four placer seeds.
+  extracted layout and moves any SRAM beyond 0.10 ns once more, choosing only
+  taps that drive fewer than eight pins. No SRAM path has a multicycle or false
+  path. The merger path takes 1.791 ns of its 2.494 ns in the block,
+  hold cells included.
+- Footprint. The outline, pins, straps and feed points of 1.2L, at
+  66.24% starting utilization (65.54% in 1.2L). The grade routes
+  globally without weights for critical nets and caps the cell density at
+  queue bank 1's north-west corner at 15%, which leaves one track of overflow
+  there; detailed routing ends with no violation.
 - Spares. Every detailed routing of the closure keeps Metal2 and Metal3 over
   the spare cells free, as the route stage does, so that all 1357 spare
   inputs stay reachable; without it the closure's repairs shut in four of
@@ -189,19 +207,22 @@ What 1.4 changes and how it is shown:
 
 Open:
 
-- The release run of all seven releases has not been made. One was started
-  in a clean clone of b3f2438 (the first record layout of 1.4), signed off
-  1.0, 1.1 and 1.2 and rebuilt the 1.0 to 1.2C layouts, and was stopped to
-  build and record the closure with the spare keep-outs (run record).
+- The release run of all seven releases has not been made.
+- Listed in `signoff/pending`: the decision latency outside the
+  specification's condition (3591 cycles for the first frame that the
+  time-out drops), the starting utilization (66.24% against 65% within
+  one point), one track of global routing overflow, and the cluster half 0
+  SRAM clocked 0.787 ns ahead against its plan of 0.90 ns within 0.10.
+- In Verilator, a frame that starts right after drops gets its decision word
+  one cycle later than in the project's simulator; the words agree and every
+  run passes, and the cause was not found.
 - Three survivors of the 1.4 mutant draw are listed misses: `entry_overflow`
   bit 6 stuck at 0 in the end-token branch, and `bound_valid` and
   `write_enable0` without reset. The reasons are reasoned from the RTL, not
   proved, and the reset tests that catch the others use a reset in test mode
   with the core clock stopped, which the specification's reset rule does not
   cover.
-- The SRAM offsets are planned and held at the slow corner; at the fast
-  corner they are 0.17 to 0.41 ns. `merger_read` to bank 0 is the worst
-  setup path (+0.142 ns).
+- The SRAM offsets are planned and held at the slow corner only.
 - As in 1.x: metal density, the SRAMs' insides and the scan capture cycle
   are not checked.
 
@@ -211,15 +232,13 @@ Release 1.3 is signed off with `signoff/vertex_selector_deep.toml`, which
 includes the derivative's locked limits (those of 1.2L without its outline)
 and its own feed points, keeps ports and pin order against the 1.2L final
 DEF, and carries the die-area goal of the built outline (at most
-2,518,993 um2). The record run (working build at 41ec4bc, figures in 525f5b2)
-ended in **SIGNOFF PASS** (30 passed) with setup +0.140 ns at slow, hold
-+0.092 ns at fast, `core_clk` skew 0.260 ns and 35.622 mW. Its run record is
-`runs/2026-12-24-deep-rings.rst`. The final DEF has sha256 2a4be329...,
-which `make deep` checks. The release run, `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone of 525f5b2 with an empty build folder, ended in **SIGNOFF
-PASS** for 1.0 (30 passed), 1.1, 1.2, 1.2C, 1.2L and 1.3 (31 passed each),
-rebuilt all six layouts to their records and passed every project check, in
-128 minutes.
+2,518,993 um2). The record run of the layout with the frame control repair
+(working build at d017ca1, figures in 023afde) ended in **SIGNOFF PASS**
+(30 passed) with setup +0.485 ns at slow, hold +0.093 ns at fast, `core_clk`
+skew 0.219 ns and 36.204 mW. Its run record is
+`runs/2026-12-25-frame-control.rst`, and that of the derivative's design is
+`runs/2026-12-24-deep-rings.rst`. The final DEF has sha256 4fd8fbe0..., which
+`make deep` checks. The release run has not been made.
 
 What 1.3 changes and how it is shown:
 
@@ -227,8 +246,8 @@ What 1.3 changes and how it is shown:
   follow the slot count, the 6144-cycle time-out and `ID` 0x0000_0103, from
   the patch. The patched testbench changes only the streams-ahead case, the
   `outage` case (6144 typed in, judged to the cycle) and the `ID` reads. In
-  CI, the locked 1.2L bench on the 1.3 RTL fails exactly its `errors` and
-  `config` runs (`make deep-locked-bench-diff`), copies with a 6143-cycle
+  CI, the 1.2L bench before the frame control repair on the 1.3 RTL fails
+  exactly its `errors` and `config` runs (`make deep-locked-bench-diff`), copies with a 6143-cycle
   time-out and with 16-frame rings fail the patched bench (`make
   deep-mutant-copies`), and 1.2L and 1.3 run side by side on random streams
   held within 14 frames and 3000 cycles, every output compared in every
@@ -239,18 +258,21 @@ What 1.3 changes and how it is shown:
   SRAMs and 0.30 ns for the queue banks, held within 0.10 ns at slow. No SRAM
   path has a multicycle or false path. The cluster read paths keep +0.68 ns
   at slow.
-- Outline. Die 1999.20 x 1260.00 um (2,518,992 um2) at 65.07% starting
-  utilization. The queue banks stand 120 um from the east edge, and the
+- Outline. Die 1999.20 x 1260.00 um (2,518,992 um2), at the specification's
+  limit, at 65.85% starting utilization with the frame control repair. The queue banks stand 120 um from the east edge, and the
   straps' offset keeps every row piece under as many `VSS` as `VDD` straps,
   which brings the `VSS` drop to 0.14%, that of `VDD`.
 
 Open:
 
-- Global routing overflows by one track at placer seed 2 of four, at the
-  north-west corner of queue bank 1. The trials are in the run record; the
-  built floorplan leaves 0 at seeds 1, 3 and 4.
-- The SRAM offsets are planned at the slow corner. The queue banks' plan
-  makes `merger_read` to bank 0's `A_MEN` the worst setup path (+0.140 ns).
+- Listed in `signoff/pending`: the decision latency outside the
+  specification's condition (207 cycles behind the 31 stale frames that a ring
+  holds, 6151 for the first frame that the time-out drops) and the starting
+  utilization (65.85% against 65% within 0.5), which the repair's 32-slot
+  multiplexers raise in an outline at the die limit.
+- Global routing has no overflow at the default placer seed; the other seeds
+  were not run again with the repair.
+- The SRAM offsets are planned at the slow corner.
 - Four mutants survive the patched bench, so the mutant check passes with no
   margin (26 of 30). Tests in `tests/survivors` (`make survivors`, in CI) now
   catch three of them on the 1.3 sources: the counter carry stuck at 0 by
@@ -269,17 +291,16 @@ Release 1.2L is signed off with `signoff/vertex_selector_lowpower.toml`,
 which includes the variant's locked limits (those of 1.2C) and the feed
 points of 1.2C, keeps ports and pin order against the 1.2C final DEF, and
 adds the goal of at most 36.0 mW on the workload at typical. The record run
-(working build at 99c897d, figures in 9b31f91) ended in **SIGNOFF PASS** (30
-passed) with 33.331 mW against 38.686 mW for 1.2C, setup +0.266 ns, hold
-+0.082 ns at fast, `core_clk` skew 0.199 ns. Its run record is
-`runs/2026-12-24-low-power.rst`. The final DEF has sha256 b20499cf..., which
-`make lowpower` checks. The release run, `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone of 72b33df with an empty build folder, ended in **SIGNOFF
-PASS** for 1.0 (30 passed), 1.1, 1.2, 1.2C and 1.2L (31 passed each), rebuilt
-all five layouts to their records and passed every project check, in 81
-minutes.
+of the layout with the frame control repair (working build at 9e4d910,
+figures in 528a1e1) ended in **SIGNOFF PASS** (30 passed) with 32.737 mW
+against 38.686 mW for 1.2C, setup +0.293 ns, hold +0.100 ns at fast and
+`core_clk` skew 0.224 ns. Its run record is
+`runs/2026-12-25-frame-control.rst`, and that of the variant's design is
+`runs/2026-12-24-low-power.rst`. The final DEF has sha256 a336ae03..., which
+`make lowpower` checks. The release run has not been made.
 
-Where the power was taken out:
+Where the power was taken out (figures of the variant's own record, before
+the frame control repair):
 
 - 28 clock gates of the project's `vs_clock_gate` on banks that load on a
   condition, found and measured by `scripts/power_breakdown.py` and the
@@ -296,19 +317,22 @@ Where the power was taken out:
   1.2L takes 35.6 mW on sign-off's model. With the queue banks' states
   counted together, 1.2C takes 40.2 mW and 1.2L 37.1 mW.
 
-The 1.2 and 1.2L RTL give the same outputs in every cycle on every testbench
-run and on random streams (`make lowpower-side-by-side`), the counters read
-the same after a wrap (`make lowpower-counter-wrap`), and the synthesized
-1.2L is proven equal to the 1.2 RTL (`make lowpower-rtl-equiv`), all in CI.
-The global route overflow of 1.2C at two placer seeds came from two clock
-nets with the wide spacing rule at the corner of queue bank 1; 1.2L routes
-without overflow at all four seeds. The larger drop on `VSS` lies in the
+Without the frame control repair, the 1.2 and 1.2L RTL give the same outputs
+in every cycle on every testbench run and on random streams (`make
+lowpower-side-by-side`), the counters read the same after a wrap (`make
+lowpower-counter-wrap`), and the synthesized 1.2L is proven equal to the 1.2
+RTL (`make lowpower-rtl-equiv`), all in CI. The global route overflow of 1.2C
+at two placer seeds came from two clock nets with the wide spacing rule at the
+corner of queue bank 1; 1.2L routes without overflow at the default seed. The larger drop on `VSS` lies in the
 north-east corner strip, which one `VSS` strap and two `VDD` straps reach.
 
 Open:
 
-- The power goal is met partly by the SRAM model's credit above (2.3 mW of
-  the 5.4 mW); the rest of the saving, 3.1 mW, meets it alone.
+- Listed in `signoff/pending`: the decision latency outside the
+  specification's condition and the starting utilization (65.54% against 65%
+  within 0.5), which the repair raises by half a point in the outline of 1.2C.
+- The power goal is met partly by the SRAM model's credit above (2.3 mW in
+  the record before the repair).
 - Two mutants that the locked testbench leaves alive (a counter carry stuck
   at 0, one bit of `entry_overflow`) are killed only by the project's own
   side-by-side runs; the mutant score is 86.7% against a bar of 85%.
@@ -478,7 +502,10 @@ the RTL.
 Not checked in either release: metal density (the block has no fill), the
 inside of the SRAMs (black boxes for DRC and LVS), and the scan capture cycle
 in simulation (only shift is simulated, capture is timed). Nothing is open in
-the sign-off command, so `signoff/pending` does not exist.
+the sign-off command. `signoff/pending` lists the project's own misses: the
+decision latency outside the specification's condition (every release), and
+for the releases with the frame control repair the starting utilization,
+1.4's one track of global routing overflow and one SRAM clock offset of 1.4.
 
 Found later and open for every 1.x release (1.0 to 1.2L): the locked
 testbench takes the stream-loss time-out from the RTL package and accepts a
@@ -497,7 +524,7 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`), the 1.2L sources' checks, the side-by-side and counter wrap runs against 1.2 with their probes and the RTL equivalence (`make lowpower-ci`), the 1.3 sources' checks, its feed points, the locked-bench difference check, the mutant copies and the side-by-side run against 1.2L with its probes (`make deep-ci`), the 1.4 sources' checks, its feed points and the script-copy probe (`make fast-source-ci`), the 1.4 locked-bench difference check, mutant copies and side-by-side run against 1.2L at 7.128 ns with its probes (`make fast-ci`), and the tests of the mutants that survive the 1.3 and 1.4 benches (`make survivors-ci`) |
+| `make ci` | The test command, run by `.ci/run`: model tests, the feed-point check, the sign-off command's lock, design, bench, coverage and mutant checks, the lane latency, the flow through placement with equivalence and the floorplan check, the scan and reset checks, the early sign-off of the placed design, the model tests and source checks of the patched 1.1 and 1.2 sources, and the compact variant through global routing (`make compact-ci`), the 1.2L sources' checks, the side-by-side and counter wrap runs against 1.2 (without the frame control repair) with their probes, the RTL equivalence and the `frames` run failing on the RTL without the repair (`make lowpower-ci`), the 1.3 sources' checks, its feed points, the locked-bench difference check, the mutant copies and the side-by-side run against 1.2L with its probes (`make deep-ci`), the 1.4 sources' checks, its feed points and the script-copy probe (`make fast-source-ci`), the 1.4 locked-bench difference check, mutant copies and side-by-side run against 1.2L at 7.128 ns with its probes (`make fast-ci`), and the tests of the mutants that survive the 1.3 and 1.4 benches (`make survivors-ci`) |
 | `make ci-flow` | Synthesis, floorplan, placement, equivalence and the floorplan check |
 | `make layout` | Clock tree, global and detailed routing, ECO, GDS, picture, hand-off views, bit-slice check, clock latency and the merger path |
 | `make signoff` | Everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, the worst paths by class and the view check, for 1.0, then for 1.1 (`make eco`), 1.2 (`make metal`), 1.2C (`make compact`), 1.2L (`make lowpower`), and then 1.3 (`make deep`) and 1.4 (`make fast`) side by side |
@@ -516,7 +543,8 @@ tool runs each step.
 | `make compact-checks`, `make compact-check-spares`, `make compact-probe-spares`, `make compact-merger-stages` | The project's checks on the routed variant, the spare access and tie check and its probe on 1.1, and the merger path at every stage |
 | `make compact-pin-table`, `make compact-spare-table`, `make compact-corner-picture` | The generated pin and spare documents of 1.2C and the close picture of the queue corner |
 | `make lowpower` | The low-power variant 1.2L: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2C and the project's checks on 1.2L |
-| `make lowpower-ci`, `make lowpower-side-by-side`, `make lowpower-counter-wrap`, `make lowpower-rtl-equiv` | What CI runs of 1.2L, and each of its runs against 1.2. The `-probe` targets of the side-by-side and counter wrap runs must fail on a broken copy and run in CI; `make lowpower-rtl-equiv-probe` was run by hand |
+| `make lowpower-ci`, `make lowpower-side-by-side`, `make lowpower-counter-wrap`, `make lowpower-rtl-equiv` | What CI runs of 1.2L, and each of its runs against 1.2, on the 1.2L sources without the frame control repair. The `-probe` targets of the side-by-side and counter wrap runs must fail on a broken copy and run in CI; `make lowpower-rtl-equiv-probe` was run by hand |
+| `make frames-before-repair`, `make frames-latency` | The 1.2L bench's `frames` run on the RTL without the frame control repair, which must fail in every part (in CI), and the decision latency of 1.2L, 1.3 and 1.4 outside the specification's condition from the latency harness |
 | `make lowpower-eco`, `make lowpower-route-margin`, `make lowpower-checks`, `make lowpower-power` | The variant's stages to closure, its global routing from placer seeds 1 to 4, the project's checks, and the power by unit, kind, tree level and gate of 1.2C and 1.2L |
 | `make deep` | The deep-ring derivative 1.3: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2L and the project's checks on 1.3 |
 | `make deep-ci`, `make deep-locked-bench-diff`, `make deep-mutant-copies`, `make deep-side-by-side`, `make deep-side-by-side-probe` | What CI runs of 1.3, and each of its checks against 1.2L |
@@ -543,12 +571,12 @@ integration notes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking top-level testbench and the lane latency checker |
 | `model/` | Frame-level reference model and the case writer |
-| `tests/` | Model tests, generated cases, scan and reset checks, simulation models, the 1.2 and 1.2L side-by-side runs, the load-duty probe, the 1.3 and 1.4 checks against 1.2L and the tests of the mutant survivors |
+| `tests/` | Model tests, generated cases, scan and reset checks, simulation models, the 1.2 and 1.2L side-by-side runs, the load-duty probes, the 1.3 and 1.4 checks against 1.2L, the tests of the mutant survivors, and the frame control check and latency harness |
 | `constraints/` | SDC for the `func` and `shift` modes, of 1.x and of the fast grade |
 | `flow/`, `scripts/` | Layout flow, the project's layout checks and reports |
 | `eco/` | The 1.1 change (the patch, the netlist difference, the layout script, the spare groups) and the 1.2 change (the patch, the connections, the wire cuts, the routing script, the frozen-table generator), with their make rules |
 | `compact/` | The compact variant 1.2C: settings, stage scripts, pins in the 1.2 order, lane columns, the density strip round queue bank 1, spares, the merger hold step, the spare keep-outs of the route stage, placed timing, pictures and the congestion map, and its make rules |
-| `lowpower/` | The low-power variant 1.2L: the RTL patch, settings, the tree, global route, spare and closure stages, the port buffers, and its make rules |
+| `lowpower/` | The low-power variant 1.2L: the RTL patch, the frame control repair (RTL, testbench and document patch), settings, the tree, global route, spare and closure stages, the port buffers, and its make rules |
 | `deep/` | The deep-ring derivative 1.3: the RTL, testbench and document patch, settings, stage scripts, the SRAM clock schedule, the strap balance check, the copies of 1.x scripts with its settings, and its make rules |
 | `fast/` | The fast grade 1.4: the RTL, testbench and document patch, settings, stage scripts, the SRAM latencies of the placement, the rows' orientation, the SRAM clock pass of the closure, the trial timing, the copies of 1.x scripts with its settings, and its make rules |
 | `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.2C, 1.2L, 1.3 and 1.4, locked limits, the generated feed points and frozen tables |
