@@ -186,7 +186,11 @@ its own targets, the SRAM clock plan and the register skew::
     FAIL SRAM clock offsets: 1 SRAM clocks beyond 0.10 ns of their plan: u_front_end.u_cluster0.u_sram.u_macro 0.785 ns against 0.90
     Clock latency core_clk slow: insertion 1.429 / 1.562 / 1.854 ns, skew 0.425 ns, SRAM clock pins 0.590 / 0.900 / 1.138 ns (6)
 
-Sign-off times every path with these clocks and passes; its worst setup path
+The view check of 1.4 (``make fast-check-views``) passes on pins,
+obstructions and timing views, but its proof that the views netlist equals the
+RTL ends undecided at the 3600 s budget with 133 compare points open, where
+sign-off's ``equiv`` and ``rtl`` checks pass on the same netlist. The view
+checks of 1.2L and 1.3 pass. Sign-off times every path with these clocks and passes; its worst setup path
 is the cluster half 0 read path (+0.116 ns). The four misses stand in
 ``signoff/pending`` with the decision latency. The 1.2L power breakdown beside
 1.2C (``make lowpower-power``) was not run, since this build holds no 1.2C

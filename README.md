@@ -212,7 +212,11 @@ Open:
   specification's condition (3591 cycles for the first frame that the
   time-out drops), the starting utilization (66.24% against 65% within
   one point), one track of global routing overflow, and the cluster half 0
-  SRAM clocked 0.787 ns ahead against its plan of 0.90 ns within 0.10.
+  SRAM clocked 0.785 ns ahead against its plan of 0.90 ns within 0.10, and
+  the register skew at slow (0.425 ns against 0.30).
+- The view check's proof that the views netlist equals the RTL ends undecided
+  at its 3600 s budget (133 compare points open); sign-off's equivalence and
+  RTL checks pass on the same netlist (listed in `signoff/pending`).
 - In Verilator, a frame that starts right after drops gets its decision word
   one cycle later than in the project's simulator; the words agree and every
   run passes, and the cause was not found.
@@ -505,7 +509,8 @@ in simulation (only shift is simulated, capture is timed). Nothing is open in
 the sign-off command. `signoff/pending` lists the project's own misses: the
 decision latency outside the specification's condition (every release), and
 for the releases with the frame control repair the starting utilization,
-1.4's one track of global routing overflow and one SRAM clock offset of 1.4.
+and for 1.4 one track of global routing overflow, one SRAM clock offset, the
+register skew and the view check's undecided netlist proof.
 
 Found later and open for every 1.x release (1.0 to 1.2L): the locked
 testbench takes the stream-loss time-out from the RTL package and accepts a
