@@ -259,13 +259,15 @@ of the streams that sent it:
 Case                                       Cycles to the decision word
 =========================================  ================================
 k stale frames ahead, in one ring or two   175 + 3k (220 for k = 15)
-2, 3 or 4 frames closing together          262, 366 or 453 to the last word
+2, 3 or 4 frames closing together          279, 383 or 470 to the last word
 First frame dropped by the time-out        3079 (the time-out and 7)
 Later frames dropped in stream loss        a frame period and 6 (198)
 =========================================  ================================
 
 Frames close together when two streams send them at the frame period and the
 third, late stream sends the same frames at once after the others' last frame.
+The table gives the worst late stream, a cluster half; with the track stream
+late the last word leaves 262, 366 or 453 cycles after the last input word.
 In the stream-loss state a frame of a stream that goes on is dropped when its
 next frame closes. Stale frames in two rings add up, to at most 30 drops.
 Dropped frames are outside the 200 cycles.

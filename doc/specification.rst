@@ -325,7 +325,7 @@ Latency and throughput
 The decision word of a frame that starts leaves at most 200 cycles after the frame's last input word (the latest ``last`` of its three streams) when at most 8 stale frames wait ahead of it and consecutive frames close at least 120 cycles apart.
 A stale frame is a frame of one ring whose tag the other streams never send. Each takes three cycles to drop, so in the worst veto order a frame with k stale frames ahead gets its word 175 + 3k cycles after its last input word (199 for k = 8, 202 for 9 and 220 for 15).
 Stale frames in two rings add up, to at most 30 drops. A frame dropped by the stream-loss time-out gets its word 3079 cycles after the last word of the streams that sent it, so dropped frames are outside the 200 cycles.
-When two streams send frames at the frame period and the third, late stream sends the same frames at once after the others' last frame, the last decision word leaves 262, 366 and 453 cycles after the last input word in the worst veto order, for 2, 3 and 4 frames closing together. A lane needs 120 cycles for a full frame, so frames closing closer than that for long enough
+When two streams send frames at the frame period and the third, late stream sends the same frames at once after the others' last frame, the last decision word leaves up to 279, 383 and 470 cycles after the last input word in the worst veto order, for 2, 3 and 4 frames closing together (262, 366 and 453 when the track stream is the late one). A lane needs 120 cycles for a full frame, so frames closing closer than that for long enough
 can exceed the 200 cycles. The 192-cycle frame period gives 72 cycles of slack
 for a stream that runs late.
 

@@ -77,9 +77,22 @@ Case                                   1.2L                1.3                 1
 =====================================  ==================  ==================  ==================  ==================
 0, 4, 8, 15 stale frames ahead         175, 180, 184, 191  175, 180, 184, 191  175, 180, 184, 191  175, 187, 199, 220
 31 stale frames ahead                  --                  207                 --                  268 (1.3)
-2, 3, 4 frames closing together        262, 366, 453       262, 366, 453       262, 366, 453       the same
+2, 3, 4 closing, track stream late     262, 366, 453       262, 366, 453       262, 366, 453       the same
+2, 3, 4 closing, cluster half 0 late   279, 366, 470       279, 366, 470       279, 366, 470       the same
+2, 3, 4 closing, cluster half 1 late   279, 383, 470       279, 383, 470       279, 383, 470       the same
 First frame dropped by the time-out    3079                6151                3591                the same
 =====================================  ==================  ==================  ==================  ==================
+
+Frames close together when two streams send them at the frame period and the
+third, late stream sends the same frames at once after the others' last frame.
+The harness sends the track stream late. The rows with a cluster half late
+come from a copy of the harness that takes the late stream as an argument (a
+copy outside the project, run on 2026-12-25 on the sources of these three
+releases, of 1.2L without the repair and of 1.0), with the late stream
+starting 16 to 186 cycles after the others' last frame starts: every start
+gave the same figures. The decision words leave in the same cycles whichever
+stream is late; a late track stream's last word is taken 17 cycles later than
+a late cluster half's (2 frames), so its figures read lower.
 
 The 200 cycles of the requirement are met for a frame that starts with up to
 24 stale frames ahead and frames closing at least 120 cycles apart, and

@@ -114,7 +114,7 @@ without the repair, which gives the outputs of 1.2 in every cycle.
 | Merger read to queue address pins, inside the block | <= 2.9 ns | 2.830 ns | 2.832 ns by the project check | 2.832 ns by the project check | 2.682 ns by the project check | 1.317 ns by the project check | 2.376 ns by the project check | 1.791 ns by the project check, hold cells in (share 2.494 ns) | release 1.2, d22ef10 |
 | Scan shift at 25 MHz, `scan_en` timed | slack >= 0 | +2.950 ns setup | +2.908 ns setup | +2.907 ns setup | +3.904 ns setup | +3.638 ns setup | +2.721 ns setup | +2.159 ns setup | release 1.2, d22ef10 |
 | Pair rate, one lane, full frames back to back | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | release 1.2, d22ef10 |
-| Decision latency after a frame's last input word, worst veto order (`make frames-latency`) | <= 200 cycles; met for a frame that starts with at most 24 stale frames ahead (8 in 1.0 to 1.2C) while frames close at least 120 cycles apart (listed miss outside) | 175; 175 + 3k behind k stale frames (220 for 15) | 175; 175 + 3k behind k stale frames | 175; 175 + 3k behind k stale frames | 175; 175 + 3k behind k stale frames | 175; 176 + k behind k stale frames (191 for 15); 262, 366, 453 for the last of 2, 3, 4 frames closing together; 3079 for the first frame the time-out drops | 175; 176 + k (207 behind 31); 262, 366, 453 for 2, 3, 4 frames closing together; 6151 for the first time-out drop | 175; 176 + k (191 for 15); 262, 366, 453 for 2, 3, 4 frames closing together; 3591 for the first time-out drop | release 1.2, d22ef10; frame control record |
+| Decision latency after a frame's last input word, worst veto order (`make frames-latency`, which sends the track stream late in frames closing together) | <= 200 cycles; met for a frame that starts with at most 24 stale frames ahead (8 in 1.0 to 1.2C) while frames close at least 120 cycles apart (listed miss outside) | 175; 175 + 3k behind k stale frames (220 for 15) | 175; 175 + 3k behind k stale frames | 175; 175 + 3k behind k stale frames | 175; 175 + 3k behind k stale frames | 175; 176 + k behind k stale frames (191 for 15); up to 279, 383, 470 for the last of 2, 3, 4 frames closing together with a cluster half late (262, 366, 453 with the track stream late); 3079 for the first frame the time-out drops | 175; 176 + k (207 behind 31); up to 279, 383, 470 for 2, 3, 4 frames closing together (262, 366, 453 with the track stream late); 6151 for the first time-out drop | 175; 176 + k (191 for 15); up to 279, 383, 470 for 2, 3, 4 frames closing together (262, 366, 453 with the track stream late); 3591 for the first time-out drop | release 1.2, d22ef10; frame control record |
 | Pair issue to candidate write | <= 20 cycles | 9 in the lane | not measured again (lane unchanged) | 9 in the lane (1.1 and 1.2 sources) | 9 in the lane (1.2 sources) | not measured again (lane unchanged; without the frame control repair, outputs equal to 1.2 in every cycle) | not measured again (outputs equal to 1.2L in every cycle within the 1.2L envelope) | not measured again (outputs equal to 1.2L in every cycle, nine lane stages) | release 1.2, metal-lane-latency and eco-lane-latency |
 | Standard cells, no buffers or ties | about 31,000 | 31,100 | 31,248, spares apart | 31,248, spares apart, none added | 31,326, spares apart | 31,984, spares apart | 34,460, spares apart | 31,808, spares apart | release 1.2, d22ef10 |
 | Spare cells | 1 to 2% of the cells | none | 560 (1.8%) in 56 groups, 168 ties | 545 left of 560, 168 ties | 590 (1.8%) in 59 groups, 236 ties | 590 (1.74%) in 59 groups at the points of 1.2C, 236 ties | 670 (1.84%) in 67 groups, 268 ties | 590 (1.72%) in 59 groups at the points of 1.2C, 236 ties | release 1.2, d22ef10 |
@@ -549,7 +549,7 @@ tool runs each step.
 | `make compact-pin-table`, `make compact-spare-table`, `make compact-corner-picture` | The generated pin and spare documents of 1.2C and the close picture of the queue corner |
 | `make lowpower` | The low-power variant 1.2L: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2C and the project's checks on 1.2L |
 | `make lowpower-ci`, `make lowpower-side-by-side`, `make lowpower-counter-wrap`, `make lowpower-rtl-equiv` | What CI runs of 1.2L, and each of its runs against 1.2, on the 1.2L sources without the frame control repair. The `-probe` targets of the side-by-side and counter wrap runs must fail on a broken copy and run in CI; `make lowpower-rtl-equiv-probe` was run by hand |
-| `make frames-before-repair`, `make frames-latency` | The 1.2L bench's `frames` run on the RTL without the frame control repair, which must fail in every part (in CI), and the decision latency of 1.2L, 1.3 and 1.4 outside the specification's condition from the latency harness |
+| `make frames-before-repair`, `make frames-latency` | The 1.2L bench's `frames` run on the RTL without the frame control repair, which must fail in every part (in CI), and the decision latency of 1.2L, 1.3 and 1.4 outside the specification's condition from the latency harness, whose frames closing together have the track stream late |
 | `make lowpower-eco`, `make lowpower-route-margin`, `make lowpower-checks`, `make lowpower-power` | The variant's stages to closure, its global routing from placer seeds 1 to 4, the project's checks, and the power by unit, kind, tree level and gate of 1.2C and 1.2L |
 | `make deep` | The deep-ring derivative 1.3: the layout and its check against the record, GDS, picture, views, sign-off, view check, the power breakdown beside 1.2L and the project's checks on 1.3 |
 | `make deep-ci`, `make deep-locked-bench-diff`, `make deep-mutant-copies`, `make deep-side-by-side`, `make deep-side-by-side-probe` | What CI runs of 1.3, and each of its checks against 1.2L |
